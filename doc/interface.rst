@@ -1,0 +1,533 @@
+Sidelink detector interface
+===========================
+
+The block has four functional interfaces: the RE input stream on the west edge, the PSSCH
+soft-bit pass-through from west to east, the result stream on the north edge, and the
+register ring on the south edge. This document states what is seen at each of them, fully
+enough to verify the block from its ports. The algorithms that turn REs into decisions and
+SCI payloads are defined in the specification (doc/specification.rst).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0 GHz. Every port but the ring ports is timed against it.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released through a two-flop synchronizer.
+   * - ``ring_clk``
+     - in
+     - Ring clock, 250 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - Ring reset, active low, asserted asynchronously, released through a two-flop synchronizer.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Description
+   * - ``s_axis_re_tdata``
+     - 64
+     - in
+     - ``clk``
+     - Two REs: ``[15:0]`` I and ``[31:16]`` Q of the even RE, ``[47:32]`` I and ``[63:48]`` Q of the odd RE, two's complement.
+   * - ``s_axis_re_tuser``
+     - 3
+     - in
+     - ``clk``
+     - ``[0]`` antenna, ``[2:1]`` symbol: 0 and 1 are the two PSCCH symbols, 2 is the PSFCH symbol, 3 is discarded.
+   * - ``s_axis_re_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - AXI4-Stream valid.
+   * - ``s_axis_re_tlast``
+     - 1
+     - in
+     - ``clk``
+     - Marks the last word of a slot.
+   * - ``s_axis_re_tready``
+     - 1
+     - out
+     - ``clk``
+     - AXI4-Stream ready.
+   * - ``pst_in_data``
+     - 272
+     - in
+     - ``clk``
+     - PSSCH soft bits from the demapper.
+   * - ``pst_out_data``
+     - 272
+     - out
+     - ``clk``
+     - ``pst_in_data`` delayed by exactly two ``clk`` cycles.
+   * - ``m_axis_sl_tdata``
+     - 64
+     - out
+     - ``clk``
+     - Record beat.
+   * - ``m_axis_sl_tuser``
+     - 1
+     - out
+     - ``clk``
+     - Start of record: high on the first beat of every record.
+   * - ``m_axis_sl_tvalid``
+     - 1
+     - out
+     - ``clk``
+     - AXI4-Stream valid.
+   * - ``m_axis_sl_tlast``
+     - 1
+     - out
+     - ``clk``
+     - High on the last beat of every record.
+   * - ``m_axis_sl_tready``
+     - 1
+     - in
+     - ``clk``
+     - AXI4-Stream ready from the MAC.
+   * - ``ring_in_data``
+     - 16
+     - in
+     - ``ring_clk``
+     - Ring word from the previous node.
+   * - ``ring_in_strobe``
+     - 1
+     - in
+     - ``ring_clk``
+     - High while ``ring_in_data`` carries a frame word.
+   * - ``ring_out_data``
+     - 16
+     - out
+     - ``ring_clk``
+     - Ring word to the next node.
+   * - ``ring_out_strobe``
+     - 1
+     - out
+     - ``ring_clk``
+     - High while ``ring_out_data`` carries a frame word.
+   * - ``ring_node_id``
+     - 4
+     - in
+     - ``ring_clk``
+     - Strap: the node number that this block answers to. Held constant.
+   * - ``scan_in``
+     - 16
+     - in
+     - ``clk``
+     - Scan chain inputs. Chains 0 to 14 are in the core domain, chain 15 in the ring domain.
+   * - ``scan_out``
+     - 16
+     - out
+     - ``clk``
+     - Scan chain outputs. Tied low in the RTL. The chains are stitched after placement.
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - Scan shift enable, also the test enable of every clock gate. Held low in functional mode.
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - Bypasses the reset synchronizers so that scan controls the resets. Held low in functional mode.
+
+RE input stream
+---------------
+
+A slot is the sequence of words from the word after the previous ``s_axis_re_tlast`` (or
+from the first word after a reset has been flushed, see below) up to and including the next
+word with ``s_axis_re_tlast`` high. The symbol and antenna in ``s_axis_re_tuser`` select one
+of four store regions of 256 words. Within a region, words are stored in the order in which
+they arrive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Antenna
+     - Region
+     - Expected words
+   * - 0 (first PSCCH symbol)
+     - ignored
+     - 0
+     - 45 per configured subchannel, subchannel 0 first
+   * - 1 (second PSCCH symbol)
+     - ignored
+     - 1
+     - 45 per configured subchannel
+   * - 2 (PSFCH symbol)
+     - 0
+     - 2
+     - 6 per configured PRB, PRB 0 first, 12 REs of a PRB in subcarrier order
+   * - 2 (PSFCH symbol)
+     - 1
+     - 3
+     - 6 per configured PRB, only with two antennas configured
+
+Words of symbol 3, words past the 256th of a region, and words of region 3 with one antenna
+configured are accepted and dropped, and each one counts in ``SNAP_DROPPED``. Regions may be
+sent in any order and may be interleaved word by word. The PSCCH symbols of a subchannel
+carry its 180 data REs in frequency order, the first symbol's 90 before the second's.
+
+The PSCCH work of a slot starts as soon as both PSCCH regions hold their expected words, or
+at ``s_axis_re_tlast``, whichever comes first. The PSFCH work starts likewise when the
+configured antenna regions hold their expected words, or at ``s_axis_re_tlast``. A region that
+is short at ``s_axis_re_tlast`` is processed with whatever the store holds in its missing
+words.
+
+``s_axis_re_tready`` is high while a slot is received, so the block never back-pressures the
+middle of a slot. After ``s_axis_re_tlast`` it stays low until the store is released, which
+happens when the list decoder starts the slot's last candidate, or, for a slot without
+candidates, when the PSCCH energy pass and the PSFCH correlation are both done (or were not
+configured). ``s_axis_re_tready`` is also low while no configuration has been committed since
+the core reset, and in the cycle in which a commit is applied.
+
+PSSCH soft-bit pass-through
+---------------------------
+
+``pst_out_data`` equals ``pst_in_data`` of two ``clk`` cycles earlier. The two flop stages have
+no reset and no enable, so the bus passes through either reset unchanged.
+
+Result stream
+-------------
+
+Every record is a sequence of 64-bit beats, with ``m_axis_sl_tuser`` high on the first beat
+and ``m_axis_sl_tlast`` high on the last. ``m_axis_sl_tvalid`` never falls inside a record unless
+the core is reset. All beats of a record come from one slot.
+
+Every header beat has ``[63:60]`` the record type and ``[59:48]`` the slot number, which counts
+slots from 0 after a core reset, modulo 4,096, including slots without any record.
+
+PSFCH decision record
+~~~~~~~~~~~~~~~~~~~~~
+
+Sent once for each slot with at least one PSFCH PRB configured, as soon as the decisions are
+ready. Two beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - ``[63:60]``
+     - type, 1
+   * - 0
+     - ``[59:48]``
+     - slot number
+   * - 0
+     - ``[16]``
+     - two antennas
+   * - 0
+     - ``[13:8]``
+     - number of PRBs
+   * - 0
+     - ``[5:0]``
+     - number of monitored resources
+   * - 1
+     - ``[2r+1:2r]``
+     - decision of resource r: 0 DTX, 1 ACK, 2 NACK, 3 not monitored (r at or above the number of monitored resources)
+
+Other bits are zero.
+
+SCI record
+~~~~~~~~~~
+
+Sent once for each decoded candidate, in decoding order, which is the candidates' queue
+order. The header is followed by the payload only when the CRC passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - ``[63:60]``
+     - type, 2
+   * - 0
+     - ``[59:48]``
+     - slot number
+   * - 0
+     - ``[46:24]``
+     - subchannel energy
+   * - 0
+     - ``[23:12]``
+     - path metric of the reported path
+   * - 0
+     - ``[11:4]``
+     - payload size A
+   * - 0
+     - ``[3]``
+     - CRC passed
+   * - 0
+     - ``[2:0]``
+     - subchannel index
+   * - 1 to ceil(A/64)
+     - ``[i mod 64]`` of beat ``1 + i/64``
+     - payload bit a\ :sub:`i`; bits past A are zero
+
+The reported path is the passing path of least metric, ties to the lower path index. When no
+path passes, it is the path of least metric among all, and the record is the header alone.
+
+Order on the port
+~~~~~~~~~~~~~~~~~
+
+A record in progress is never interrupted. When a PSFCH record and an SCI record are both
+ready at a record boundary, the PSFCH record goes first. SCI records leave in decoding order.
+A PSFCH record of slot n+1 may leave before the SCI records of slot n that are still being
+decoded. Every beat holds ``m_axis_sl_tdata``, ``m_axis_sl_tuser`` and ``m_axis_sl_tlast``
+stable while ``m_axis_sl_tvalid`` is high and ``m_axis_sl_tready`` is low.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+A frame is two ring words on consecutive ``ring_clk`` cycles with the strobe high: a header
+and a data word. Frames may follow each other without a gap. After the strobe has been low,
+the next word with the strobe high is a header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[15:14]``
+     - kind: 0 write request, 1 read request, 2 response, 3 error response
+   * - ``[13:10]``
+     - node number
+   * - ``[9:0]``
+     - register address
+
+Every word leaves on ``ring_out_data`` exactly two ``ring_clk`` cycles after it arrived on
+``ring_in_data``, with its strobe. A request whose node number equals ``ring_node_id`` is
+answered in place: its kind becomes 2 or 3, its node number and address stay, and its data
+word becomes the register's value after the access (for a write, the value as written, with
+bits that the register does not have read as zero). Every other word, and every frame of kind
+2 or 3, passes unchanged. A header whose data word does not follow (the strobe falls) is
+forwarded unchanged and has no effect.
+
+An access is answered with an error response, and has no effect, when:
+
+- the address is not in the register table,
+- a write goes to a read-only register,
+- a write goes to a configuration register, ``COMMIT`` or ``SNAPSHOT`` while a commit is open,
+- a write goes to ``SNAPSHOT`` while a snapshot is open,
+- a read goes to a ``SNAP_*`` register while the core is in reset, or before the first snapshot after a core reset has completed.
+
+Registers
+~~~~~~~~~
+
+Every register is 16 bits wide and lives in the ring domain. Unlisted bits read as zero and
+ignore writes. The configuration registers reset to zero on ``ring_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5D10
+   * - 0x001
+     - ``PSFCH_CFG``
+     - RW
+     - ``[5:0]`` number of PRBs, 0 to 40 (0: the slot has no PSFCH), ``[8]`` two antennas
+   * - 0x002
+     - ``PSCCH_CFG``
+     - RW
+     - ``[2:0]`` number of subchannels, 0 to 5
+   * - 0x003
+     - ``PAYLOAD``
+     - RW
+     - ``[7:0]`` SCI payload size A, 16 to 140
+   * - 0x004
+     - ``BASE_PHASE0``
+     - RW
+     - ``[2n+1:2n]`` phase code of base-sequence element n, n = 0 to 7
+   * - 0x005
+     - ``BASE_PHASE1``
+     - RW
+     - ``[2n-15:2n-16]`` phase code of element n, n = 8 to 11
+   * - 0x006
+     - ``DTX_THRESHOLD_LO``
+     - RW
+     - bits 15 to 0 of the DTX threshold
+   * - 0x007
+     - ``DTX_THRESHOLD_HI``
+     - RW
+     - bits 31 to 16 of the DTX threshold
+   * - 0x008
+     - ``SCI_THRESHOLD_LO``
+     - RW
+     - bits 15 to 0 of the subchannel energy threshold
+   * - 0x009
+     - ``SCI_THRESHOLD_HI``
+     - RW
+     - ``[6:0]`` bits 22 to 16 of the subchannel energy threshold
+   * - 0x00A
+     - ``NUM_RESOURCES``
+     - RW
+     - ``[5:0]`` monitored feedback resources, 0 to 32
+   * - 0x010 + r
+     - ``RESOURCE[r]``
+     - RW
+     - ``[5:0]`` PRB, ``[11:8]`` NACK cyclic shift m\ :sub:`0`, 0 to 11, r = 0 to 31
+   * - 0x040 + j
+     - ``FROZEN[j]``
+     - RW
+     - bit b: u\ :sub:`16j+b` is frozen, j = 0 to 31
+   * - 0x080
+     - ``COMMIT``
+     - WO
+     - any write opens a commit
+   * - 0x081
+     - ``SNAPSHOT``
+     - WO
+     - any write opens a snapshot
+   * - 0x082
+     - ``STATUS``
+     - RO
+     - ``[0]`` commit open, ``[1]`` snapshot open, ``[2]`` core out of reset, ``[3]`` a snapshot has completed since the last core reset
+   * - 0x090
+     - ``SNAP_SLOTS``
+     - RO
+     - slots received, modulo 2\ :sup:`16`
+   * - 0x091
+     - ``SNAP_CANDIDATES``
+     - RO
+     - candidates decoded
+   * - 0x092
+     - ``SNAP_CRC_PASSES``
+     - RO
+     - candidates whose CRC passed
+   * - 0x093
+     - ``SNAP_CRC_FAILURES``
+     - RO
+     - candidates whose CRC failed
+   * - 0x094
+     - ``SNAP_DROPPED``
+     - RO
+     - RE words dropped
+
+Write-only registers read as zero. The phase code c of a base-sequence element stands for
+phase φ = 2c - 3, so codes 0 to 3 are φ = -3, -1, 1, 3. The status counters count from zero
+after a core reset and wrap.
+
+The configuration must be consistent before a commit: the number of unfrozen positions in
+``FROZEN`` must equal K = A + 24, ``RESOURCE[r]`` must name a configured PRB, and values must be
+within the ranges above. The block does not check them, and its output for an inconsistent
+configuration is unspecified.
+
+Commit
+~~~~~~
+
+The core works from a shadow copy of the configuration registers. A write to ``COMMIT``
+opens a commit. The request crosses to the core, which copies every configuration register
+at once as soon as it is idle with an empty store: no slot is being received, and the previous
+slot has released the store. A commit that is opened while a slot is received or processed is
+applied after the store is released and before the next slot's first word is accepted. The
+core then answers, and the commit closes once the answer has crossed back (``STATUS[0]`` falls).
+Work of earlier slots still in the list decoder keeps the payload size and frozen set with
+which it was de-rate-matched, so a commit never changes a slot in progress.
+
+Snapshot
+~~~~~~~~
+
+A write to ``SNAPSHOT`` opens a snapshot. The core copies its status counters into its
+snapshot registers in one cycle, and the ring copies those into the ``SNAP_*`` registers once
+the answer has crossed back. ``STATUS[1]`` is high until then. A snapshot opened while the core
+is in reset completes after the core leaves reset.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Ring write to a configuration register while a commit is open
+     - Error response, no effect. Reads are answered normally.
+   * - Commit opened while a slot is being received
+     - Applied after the store is released, before the next slot's first word.
+   * - Commit and the first word of a slot in the same cycle
+     - The commit wins: ``s_axis_re_tready`` is low in the cycle in which it is applied.
+   * - Snapshot and a counter increment in the same cycle
+     - The snapshot holds the counter before the increment.
+   * - Store bank wanted by the ingress and a reader in the same cycle
+     - The ingress writes. Readers take turns in the fixed order lanes, energy pass, de-rate-matcher, and a reader that loses waits. No result depends on the order.
+   * - PSFCH and SCI records ready at one record boundary
+     - PSFCH first.
+
+Resets
+------
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset discards the slot in progress, every queued candidate and every record not yet
+sent, clears the shadow configuration, the status counters and the slot number, and drives
+``s_axis_re_tready`` and ``m_axis_sl_tvalid`` low in the cycle in which ``rst_n`` falls (they are
+gated by the asynchronously asserted reset). The ring keeps forwarding frames. Reads of
+``SNAP_*`` registers are answered with an error until the next snapshot has completed.
+The pass-through keeps passing data.
+
+After the reset, the ingress accepts words and drops them up to and including the next word
+with ``s_axis_re_tlast`` high, so a partly received slot is never processed. The dropped words
+are not counted. The next slot is then accepted once a commit has been applied. A commit that
+is open, or that is opened later, is applied at once while the core is idle, so a commit after
+a reset never waits for a slot.
+
+A record cut by the reset is never completed. The next record starts with
+``m_axis_sl_tuser`` high, so the receiver can drop the cut one.
+
+Ring reset (``ring_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring reset drops frames in flight, drives ``ring_out_strobe`` low in the cycle in which
+``ring_rst_n`` falls, and returns every register to its reset value. The core keeps its shadow
+configuration and finishes its work. A commit that is open when the ring reset arrives is
+applied only if the core copies it within the two core cycles that the request takes to cross
+back, and the shadow configuration then holds the committed values in full. Otherwise it is
+not applied. The configuration registers are reset two ring cycles after the commit request,
+so the core never copies a mix of old and reset values.
+
+First transfer after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let E1 be the first rising edge of the reset's clock after the reset pin rises, and E2 and E3
+the two edges after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - First transfer
+   * - ``rst_n``
+     - ``s_axis_re_tready`` rises after E2. A word offered with ``s_axis_re_tvalid`` is accepted (and dropped as part of the flush) at E3.
+   * - ``rst_n``
+     - ``m_axis_sl_tvalid`` stays low until a record is ready, which needs a commit and a slot.
+   * - ``ring_rst_n``
+     - A frame whose header is on ``ring_in_data`` at E3 is accepted and answered.

@@ -1,0 +1,355 @@
+Sidelink detector specification
+===============================
+
+The sidelink detector takes one slot of equalized resource elements (REs) from the V2X
+modem's front end. It resolves the PSFCH feedback (ACK, NACK or DTX) of up to 32 monitored
+resources, finds the PSCCH subchannels that carry energy, and decodes each of them with a
+CRC-aided successive-cancellation list (SCL) polar decoder. Decisions and SCI payloads leave
+on the north stream to the sidelink MAC. A 272-bit PSSCH soft-bit bus crosses the block from
+west to east through two flop stages. The block is built in ASAP7 at 1.0 GHz and closed
+flat, as one level named ``sidelink_detector``.
+
+Ports, registers, record formats and reset behaviour are in the interface document
+(doc/interface.rst). This document defines the arithmetic, the units, the memories, the
+clocking and the floorplan. The Python reference model (``model/``) implements the arithmetic
+below bit for bit.
+
+Arithmetic
+----------
+
+Notation: ``x >>> k`` is an arithmetic right shift (floor division by 2\ :sup:`k`), and
+``sat_w(x)`` clips x to the two's complement range of w bits unless stated otherwise.
+
+PSFCH correlation
+~~~~~~~~~~~~~~~~~
+
+For antenna a and PRB p, let y(n), n = 0 to 11, be the 12 REs of the PRB in subcarrier order
+(``yr``, ``yi`` 16-bit). The base sequence is given by the phase codes of ``BASE_PHASE0`` and
+``BASE_PHASE1`` (φ(n) in {-3, -1, 1, 3}). Its conjugate, scaled by the square root of two,
+is c(n) = (cr, ci):
+
+.. list-table::
+   :header-rows: 1
+
+   * - φ(n)
+     - cr
+     - ci
+   * - 1
+     - 1
+     - -1
+   * - -1
+     - 1
+     - 1
+   * - 3
+     - -1
+     - -1
+   * - -3
+     - -1
+     - 1
+
+The despread RE is ``zr = yr*cr - yi*ci`` and ``zi = yr*ci + yi*cr`` (18-bit signed, exact).
+For cyclic shift m = 0 to 11 the twiddle index is k = (m n) mod 12, with the twiddle
+``(Tc[k], Ts[k])`` = round(4096 cos 30k°), round(4096 sin 30k°):
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Tc
+     - 4096
+     - 3547
+     - 2048
+     - 0
+     - -2048
+     - -3547
+     - -4096
+     - -3547
+     - -2048
+     - 0
+     - 2048
+     - 3547
+   * - Ts
+     - 0
+     - 2048
+     - 3547
+     - 4096
+     - 3547
+     - 2048
+     - 0
+     - -2048
+     - -3547
+     - -4096
+     - -3547
+     - -2048
+
+Each term is rounded half up at 12 fractional bits:
+``qr = (zr*Tc + zi*Ts + 2048) >>> 12`` and ``qi = (zi*Tc - zr*Ts + 2048) >>> 12``.
+The accumulators start at zero for each PRB and antenna and add the terms in the order
+n = 0 to 11: ``Ar = sat_22(Ar + qr)``, ``Ai = sat_22(Ai + qi)``. The term magnitude is at most
+(2\ :sup:`16`) (3547 + 2048) / 4096 + 1, about 89,500, so twelve terms stay below
+1.08 million and the 22-bit saturation (2,097,151) never acts. It is kept as required.
+
+The energy of shift m is ``e = (Ar >>> 6)**2 + (Ai >>> 6)**2`` (unsigned, 32 bits, exact).
+With two antennas the combined energy is ``E(p, m) = min(e0 + e1, 2**32 - 1)``; with one, it is
+``e0``.
+
+Feedback decisions
+~~~~~~~~~~~~~~~~~~
+
+Resource r (r below ``NUM_RESOURCES``) names PRB p and NACK shift m\ :sub:`0`. Its energies are
+``Enack = E(p, m0)`` and ``Eack = E(p, (m0 + 6) mod 12)``. The decision is DTX when both are
+below the DTX threshold, otherwise ACK when ``Eack > Enack``, otherwise NACK. A resource whose
+PRB is not configured has both energies zero.
+
+PSCCH energy and candidate queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The energy of subchannel s is the sum, over its 180 REs, of
+``(I >>> 8)**2 + (Q >>> 8)**2`` (at most 180 x 32,768, so 23 bits). Subchannels whose energy
+is strictly above the SCI threshold become candidates. They are decoded in order of
+decreasing energy, ties to the lower subchannel index.
+
+LLRs and rate recovery
+~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate's REs are numbered k = 0 to 179 in the order of the interface document (the
+first symbol's 90 REs, then the second's). RE k gives the coded LLRs
+``e[2k] = L(I)`` and ``e[2k+1] = L(Q)``, where ``L(x) = sat_6((x + 512) >>> 10)``, the top six
+bits of the 16-bit value rounded half up and saturated to -32 to 31. A positive LLR favours
+bit 0. E = 360 and N = 512.
+
+With K = A + 24, the candidate is punctured when 16 K is at most 7 E (K at most 157,
+A at most 133) and shortened otherwise. Punctured: ``y[n] = e[n - 152]`` for n from 152 to
+511 and ``y[n] = 0`` below. Shortened: ``y[n] = e[n]`` for n below 360 and ``y[n] = 31`` above.
+
+Sub-block deinterleaving places ``d[J(n)] = y[n]`` with ``J(n) = 16 P[n >> 4] + (n mod 16)``
+and the sub-block pattern P of TS 38.212, section 5.4.1.1:
+
+``P = 0 1 2 4 3 5 6 7 8 16 9 17 10 18 11 19 12 20 13 21 14 22 15 23 24 25 26 28 27 29 30 31``
+
+Polar code
+~~~~~~~~~~
+
+The code word is ``d = u G`` with ``G`` the ninth Kronecker power of ``[[1, 0], [1, 1]]``, and
+d\ :sub:`i` is the LLR of code bit i. Positions whose ``FROZEN`` bit is set carry zero. The
+other K positions carry, in ascending index, c\ :sub:`0` to c\ :sub:`K-1`: the payload
+a\ :sub:`0` to a\ :sub:`A-1`, then 24 CRC bits. There is no input bit interleaver. A chip
+programs the frozen set of its own construction (for example the reliability sequence of
+TS 38.212, section 5.3.1.2, with the puncturing and shortening pre-freezing of that
+section). The model and testbench use a polarization-weight order, which is a test
+configuration only.
+
+The CRC is CRC-24C, generator ``0x1B2B117`` (D\ :sup:`24` + D\ :sup:`23` + D\ :sup:`21` +
+D\ :sup:`20` + D\ :sup:`17` + D\ :sup:`15` + D\ :sup:`13` + D\ :sup:`12` + D\ :sup:`8` +
+D\ :sup:`4` + D\ :sup:`2` + D + 1), with the register preset to all ones and the payload shifted
+in from a\ :sub:`0`. The parity bits are the register after a\ :sub:`A-1`, most significant bit
+first. A path passes when the register, preset to all ones, reads zero after all K of its
+decoded bits.
+
+SCL decoding
+~~~~~~~~~~~~
+
+Internal LLRs are 8 bits, saturated symmetrically to -127 to 127. Channel LLRs enter as
+``d[i]``. For a node of size 2S with LLRs λ, the left child's LLRs are
+``f(λ[i], λ[i+S])`` and the right child's are ``g(λ[i], λ[i+S], β[i])``, i below S, where β is the
+left child's partial sum:
+
+- ``f(a, b) = s min(|a|, |b|)``, with s = -1 when exactly one of a and b is negative, else 1,
+- ``g(a, b, v) = sat(b + a)`` for v = 0 and ``sat(b - a)`` for v = 1.
+
+The node's partial sum is ``β[i] = βl[i] xor βr[i]`` and ``β[i+S] = βr[i]``.
+
+A path holds its decisions and a 12-bit path metric, which saturates at 4,095. Decoding
+starts with path 0 alone, metric 0. For each position i from 0 to 511, with λ the LLR of u\
+:sub:`i` in a path and the hard decision h = 1 when λ is negative, else 0:
+
+- Frozen position: every path takes u\ :sub:`i` = 0 and adds |λ| to its metric when h = 1.
+- Information position: each active path l offers two candidates c = 2l + b, for b = 0 and 1,
+  with metric ``min(PM_l + (b != h ? |λ| : 0), 4095)``. With four candidates or fewer, all
+  survive. Otherwise the four of least metric survive, ties to the lower candidate index.
+  Then, for l in ascending order, a path with one surviving candidate continues with it, and a
+  path with two continues with b = 0. A path with none is freed. Each surviving b = 1
+  candidate of a path that continues with b = 0 is then placed, in ascending l, in the
+  lowest-numbered free path, which copies the parent's decisions and takes the candidate's
+  metric.
+
+After position 511, each active path's K information bits are checked with the CRC. The
+reported path is the passing path of least metric, ties to the lower path index, and when none
+passes, the path of least metric among all, ties to the lower index.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Macros
+   * - RE ingress
+     - ``re_ingress``
+     - AXI4-Stream slave, region decode, store address, slot and flush state
+     -
+   * - Symbol store
+     - ``symbol_store``
+     - four banks, one access per bank a cycle, fixed priority
+     - 4 x ``fakeram_256x64``
+   * - Correlator lanes
+     - ``correlator_lane`` x ``NUM_LANES``
+     - despreading, 12 shift accumulators, energies
+     -
+   * - Decision and candidate unit
+     - ``decision_unit``
+     - antenna combining, decisions, subchannel energy, candidate queue
+     -
+   * - De-rate-matcher
+     - ``derate_matcher``
+     - LLRs, deinterleaving, fill, ping-pong halves
+     - 2 x ``fakeregfile_128x64``
+   * - List decoder
+     - ``list_decoder``
+     - SCL decoder, L = 4, N = 512, CRC-24C
+     - 4 x ``fakeregfile_64x64``
+   * - Result egress
+     - ``result_egress``
+     - north AXI4-Stream master, record formatting
+     -
+   * - Ring node and registers
+     - ``ring_node``, ``register_file``
+     - ring framing, registers, commit and snapshot crossings
+     -
+   * - Pass-through
+     - ``pst_pipeline``
+     - two unreset flop stages, 272 bits
+     -
+
+Store layout
+~~~~~~~~~~~~
+
+Store word address w (10 bits) is the region in ``w[9:8]`` and the arrival offset within the
+region in ``w[7:0]``. The bank is ``w[1:0]`` and the row within the bank is ``w[9:2]``, so
+consecutive words of a region fall in consecutive banks. PSFCH PRB p of antenna a occupies
+words ``{2 + a, 6p}`` to ``{2 + a, 6p + 5}``. Subchannel s occupies words ``{0, 45s}`` to
+``{0, 45s + 44}`` and ``{1, 45s}`` to ``{1, 45s + 44}``.
+
+Ping-pong halves
+~~~~~~~~~~~~~~~~
+
+Each ``fakeregfile_128x64`` holds one candidate for the list decoder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to 63
+     - word w: ``[6j+5:6j]`` = d[4w + j] and ``[6j+29:6j+24]`` = d[256 + 4w + j], j = 0 to 3; ``[63:48]`` zero
+   * - 64 to 71
+     - frozen set: bit b of word 64 + q is the frozen flag of u\ :sub:`64q+b`
+   * - 72
+     - descriptor (``descriptor_t`` in ``sidelink_pkg``): payload size, subchannel, slot number, energy, last candidate of the slot
+
+The de-rate-matcher fills the free half with the macro's write mask, because one RE's two
+LLRs land in 12 bits of a word. The list decoder reads a full half while the other is filled.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Master
+     - Count
+     - Size (um)
+     - Clock
+   * - symbol store
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - ``clk``
+   * - ping-pong halves
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - write: de-rate-matcher's gated clock, read: list decoder's gated clock
+   * - decoder LLRs
+     - ``fakeregfile_64x64``
+     - 4
+     - 8.36 x 28.0
+     - list decoder's gated clock
+
+Every macro has all its signal pins on its west face, on M4. The macros are placed R0 or MY
+only, so that the pins stay on horizontal M4 tracks. The kit ships only a typical timing view
+of each, so each carries a 10% derate, and every timing and power figure that rests on a
+macro is an estimate. The project's simulation models (``rtl/macros/``) have the LEF's ports,
+because the kit's regfile models do not.
+
+Throughput
+~~~~~~~~~~
+
+The list decoder takes about 1,350 cycles for a candidate at A = 64 (K = 88): 512 cycles
+for node sizes 512 to 64 at four outputs a cycle, about 100 for node sizes 32 and 16 in
+registers, 424 frozen bits at one cycle and 88 information bits at three, and about 50 of
+start-up. A slot that arrives alone needs about 300 cycles of energy measurement, 150 for
+the first de-rate-matching and five candidates, about 7,200 cycles in all. Back-to-back slots
+are the worst case. The next slot streams in (930 cycles) while the last candidate of the
+current one is decoded, and its own five candidates end 6T after that candidate started, so
+its latency is 6T - 930: 7,170 cycles at T = 1,350 and 8,080 at T = 1,500 (A = 140), within
+the MAC's 9,000. The supported payload range is A = 16 to 140, which includes shortened
+candidates (K/E above 7/16 from A = 134).
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) are asynchronous. Only the ring node and its
+register file run on ``ring_clk``. Clock gates (``ICGx1_ASAP7_75t_R`` behind ``clock_gate``)
+stop each correlator lane, the list decoder and the de-rate-matcher while they are idle. The
+gate's test enable is ``scan_en``, and the domain's reset is ORed into its enable, because
+every gated flop resets synchronously and needs its clock during reset.
+
+Each reset is asserted asynchronously and released through a ``reset_sync`` of two flops in
+its domain. These are the only flops with an asynchronous clear and the only unscanned flops.
+Every other flop uses the synchronized reset synchronously, because the kit's scan flops have
+no asynchronous reset. ``test_mode`` bypasses both synchronizers so that scan controls the
+resets. ``s_axis_re_tready``, ``m_axis_sl_tvalid`` and ``ring_out_strobe`` are ANDed with their
+domain's synchronized reset, which falls as soon as the reset pin does.
+
+The configuration crosses from the ring to the core under a four-phase commit handshake. The
+ring's configuration registers are held stable while the request is open (writes are
+refused), and the core copies them in one cycle after the request has passed a two-flop
+synchronizer. The status counters cross the other way under a snapshot handshake of the same
+kind. Every crossing is a two-flop synchronizer or data qualified by one, and every crossing
+path is bounded by ``set_max_delay`` of 1.0 ns with the clock latencies ignored.
+
+Modes and scan
+--------------
+
+``func`` is the functional mode. In ``shift`` mode 16 chains shift at 100 MHz on both clock
+pins, with ``scan_en`` and ``test_mode`` at 1. Chains 0 to 14 hold the core-domain flops and
+chain 15 the ring-domain flops, so no chain crosses a clock domain and no lock-up latch is
+needed. Flops are swapped to ``SDFHx*`` cells after the floorplan and stitched by location after
+global placement. ``SDFHx*`` has only an inverted output, so the chains invert. The reset
+synchronizers' flops are the only unscanned flops, and no chain ends on a synchronizer's first
+stage.
+
+Threshold voltage mix
+---------------------
+
+Synthesis and closure use LVT cells, with SLVT allowed on critical paths. After closure a
+recovery step swaps cells to RVT wherever setup and hold slack allow it at both corners. The
+target is at most 28% SLVT and at least 35% RVT, counted over cells. The ring domain, the
+register file, the pass-through and scan-only logic are expected to end in RVT.

@@ -321,7 +321,9 @@ Every word leaves on ``ring_out_data`` exactly two ``ring_clk`` cycles after it 
 ``ring_in_data``, with its strobe. A request whose node number equals ``ring_node_id`` is
 answered in place: its kind becomes 2 or 3, its node number and address stay, and its data
 word becomes the register's value after the access (for a write, the value as written, with
-bits that the register does not have read as zero). Every other word, and every frame of kind
+bits that the register does not have read as zero). An error response carries the register's
+unchanged value, which is zero for an address outside the table and for a write-only register.
+Every other word, and every frame of kind
 2 or 3, passes unchanged. A header whose data word does not follow (the strobe falls) is
 forwarded unchanged and has no effect.
 

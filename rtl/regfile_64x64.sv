@@ -1,0 +1,27 @@
+// Path LLR register file
+
+module regfile_64x64 (
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_64x64 macro (
+    .wclk      (wclk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask),
+    .rclk      (rclk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule

@@ -97,13 +97,13 @@ For cyclic shift m = 0 to 11 the twiddle index is k = (m n) mod 12, with the twi
 Each term is rounded half up at 12 fractional bits:
 ``qr = (zr*Tc + zi*Ts + 2048) >>> 12`` and ``qi = (zi*Tc - zr*Ts + 2048) >>> 12``.
 The accumulators start at zero for each PRB and antenna and add the terms in the order
-n = 0 to 11: ``Ar = sat_22(Ar + qr)``, ``Ai = sat_22(Ai + qi)``. The term magnitude is at most
-(2\ :sup:`16`) (3547 + 2048) / 4096 + 1, about 89,500, so twelve terms stay below
-1.08 million and the 22-bit saturation (2,097,151) never acts. It is kept as required.
+n = 0 to 11: ``Ar = sat_22(Ar + qr)``, ``Ai = sat_22(Ai + qi)``. The largest term is 65,536 and
+the largest accumulator 786,432 (twelve full-scale REs at shift 0), so the 22-bit saturation
+(2,097,151) never acts. It is kept as required.
 
 The energy of shift m is ``e = (Ar >>> 6)**2 + (Ai >>> 6)**2`` (unsigned, 32 bits, exact).
-With two antennas the combined energy is ``E(p, m) = min(e0 + e1, 2**32 - 1)``; with one, it is
-``e0``.
+With two antennas the combined energy is ``E(p, m) = min(e0 + e1, 2**32 - 1)``, and with one it
+is ``e0``. The largest combined energy is 603,979,776, so the clamp never acts either.
 
 Feedback decisions
 ~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,1 @@
+# Sidelink detector reference model

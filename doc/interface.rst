@@ -180,7 +180,8 @@ they arrive:
      - 6 per configured PRB, only with two antennas configured
 
 Words of symbol 3, words past the 256th of a region, and words of region 3 with one antenna
-configured are accepted and dropped, and each one counts in ``SNAP_DROPPED``. Regions may be
+configured are accepted and dropped, and each one counts in ``SNAP_DROPPED``. A dropped word
+with ``s_axis_re_tlast`` high still ends the slot. Regions may be
 sent in any order and may be interleaved word by word. The PSCCH symbols of a subchannel
 carry its 180 data REs in frequency order, the first symbol's 90 before the second's.
 
@@ -194,7 +195,8 @@ words.
 middle of a slot. After ``s_axis_re_tlast`` it stays low until the store is released, which
 happens when the list decoder starts the slot's last candidate, or, for a slot without
 candidates, when the PSCCH energy pass and the PSFCH correlation are both done (or were not
-configured). ``s_axis_re_tready`` is also low while no configuration has been committed since
+configured). The PSFCH work of a slot counts as done once its decisions are held for the
+result stream, so while the MAC back-pressures an earlier PSFCH record the release waits. ``s_axis_re_tready`` is also low while no configuration has been committed since
 the core reset, and in the cycle in which a commit is applied.
 
 PSSCH soft-bit pass-through
@@ -498,7 +500,8 @@ The pass-through keeps passing data.
 
 After the reset, the ingress accepts words and drops them up to and including the next word
 with ``s_axis_re_tlast`` high, so a partly received slot is never processed. The dropped words
-are not counted. The next slot is then accepted once a commit has been applied. A commit that
+are not counted. This holds for every core reset, the one at power-up too, so after a reset
+between slots you must send one word with ``s_axis_re_tlast`` high before the next slot. The next slot is then accepted once a commit has been applied. A commit that
 is open, or that is opened later, is applied at once while the core is idle, so a commit after
 a reset never waits for a slot.
 

@@ -99,7 +99,9 @@ Each term is rounded half up at 12 fractional bits:
 The accumulators start at zero for each PRB and antenna and add the terms in the order
 n = 0 to 11: ``Ar = sat_22(Ar + qr)``, ``Ai = sat_22(Ai + qi)``. The largest term is 65,536 and
 the largest accumulator 786,432 (twelve full-scale REs at shift 0), so the 22-bit saturation
-(2,097,151) never acts. It is kept as required.
+(2,097,151) never acts. It is kept as required. Because no partial sum can reach the limit,
+the lanes saturate each shift's final sum, which gives the same result as saturating every
+step.
 
 The energy of shift m is ``e = (Ar >>> 6)**2 + (Ai >>> 6)**2`` (unsigned, 32 bits, exact).
 With two antennas the combined energy is ``E(p, m) = min(e0 + e1, 2**32 - 1)``, and with one it

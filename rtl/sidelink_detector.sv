@@ -3,7 +3,7 @@
 module sidelink_detector
   import sidelink_pkg::*;
 #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 2
 ) (
   input  logic clk,
   input  logic rst_n,

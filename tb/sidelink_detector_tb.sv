@@ -1,0 +1,1515 @@
+// Sidelink detector testbench
+
+`timescale 1ns/1ps
+
+module sidelink_detector_tb;
+
+  // name the ring addresses and kinds
+  localparam logic [9:0] ADDRESS_ID = 10'h000;
+  localparam logic [9:0] ADDRESS_PSFCH_CFG = 10'h001;
+  localparam logic [9:0] ADDRESS_PAYLOAD = 10'h003;
+  localparam logic [9:0] ADDRESS_COMMIT = 10'h080;
+  localparam logic [9:0] ADDRESS_SNAPSHOT = 10'h081;
+  localparam logic [9:0] ADDRESS_STATUS = 10'h082;
+  localparam logic [9:0] ADDRESS_SNAP_SLOTS = 10'h090;
+  localparam logic [15:0] ID_VALUE = 16'h5D10;
+  localparam logic [1:0] KIND_WRITE = 2'd0;
+  localparam logic [1:0] KIND_READ = 2'd1;
+  localparam logic [1:0] KIND_RESPONSE = 2'd2;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
+
+  // name the vector file tags
+  localparam logic [7:0] TAG_WRITE = 8'h01;
+  localparam logic [7:0] TAG_COMMIT = 8'h02;
+  localparam logic [7:0] TAG_WORD = 8'h03;
+  localparam logic [7:0] TAG_BEAT = 8'h04;
+  localparam logic [7:0] TAG_BOUNDARY = 8'h05;
+  localparam logic [7:0] TAG_END = 8'hFF;
+
+  localparam int VECTOR_DEPTH = 32768;
+  localparam int MAX_ITEMS = 512;
+  localparam int ITEM_GROUP = 1;
+  localparam int ITEM_SLOT = 2;
+  localparam int ITEM_BOUNDARY = 3;
+
+  // connect the design
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic [63:0] s_axis_re_tdata;
+  logic [2:0] s_axis_re_tuser;
+  logic s_axis_re_tvalid;
+  logic s_axis_re_tlast;
+  wire s_axis_re_tready;
+  logic [271:0] pst_in_data;
+  wire [271:0] pst_out_data;
+  wire [63:0] m_axis_sl_tdata;
+  wire m_axis_sl_tuser;
+  wire m_axis_sl_tvalid;
+  wire m_axis_sl_tlast;
+  logic m_axis_sl_tready;
+  logic [15:0] ring_in_data;
+  logic ring_in_strobe;
+  wire [15:0] ring_out_data;
+  wire ring_out_strobe;
+  logic [3:0] ring_node_id;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+  logic scan_en;
+  logic test_mode;
+
+  sidelink_detector dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .s_axis_re_tdata(s_axis_re_tdata),
+    .s_axis_re_tuser(s_axis_re_tuser),
+    .s_axis_re_tvalid(s_axis_re_tvalid),
+    .s_axis_re_tlast(s_axis_re_tlast),
+    .s_axis_re_tready(s_axis_re_tready),
+    .pst_in_data(pst_in_data),
+    .pst_out_data(pst_out_data),
+    .m_axis_sl_tdata(m_axis_sl_tdata),
+    .m_axis_sl_tuser(m_axis_sl_tuser),
+    .m_axis_sl_tvalid(m_axis_sl_tvalid),
+    .m_axis_sl_tlast(m_axis_sl_tlast),
+    .m_axis_sl_tready(m_axis_sl_tready),
+    .ring_in_data(ring_in_data),
+    .ring_in_strobe(ring_in_strobe),
+    .ring_out_data(ring_out_data),
+    .ring_out_strobe(ring_out_strobe),
+    .ring_node_id(ring_node_id),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  // read the run options
+  string test_name = "workload";
+  string case_name = "mixed";
+  real core_period = 1.0;
+  int seed = 1;
+  int max_errors = 4;
+  longint timeout_cycles = 0;
+  int re_gap_percent = 0;
+  int ready_low_percent = 0;
+  bit background_enable = 0;
+
+  // count errors and cycles
+  int errors = 0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  longint last_progress = 0;
+
+  task automatic finish_fail();
+    $display("BENCH FAIL: %0d error(s) in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic error(input string what);
+    errors++;
+    $display("ERROR at %0.3f ns (core cycle %0d): %s", $realtime, cycle, what);
+    if (errors >= max_errors)
+      finish_fail();
+  endtask
+
+  // generate the clocks
+
+  // The ring period is 0.05% longer than 4 ns, so its phase against the core clock drifts
+  // through a whole core period every 2 us.
+  initial begin
+    clk = 1'b0;
+    if ($value$plusargs("period_ns=%f", core_period))
+      $display("core clock period %0.3f ns", core_period);
+    forever #(core_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #0.37;
+    forever #2.001 ring_clk = ~ring_clk;
+  end
+
+  // load the vectors and split them into items
+
+  logic [79:0] vectors [VECTOR_DEPTH];
+  int item_count = 0;
+  int item_kind [MAX_ITEMS];
+  int item_first [MAX_ITEMS];
+  int item_last [MAX_ITEMS];
+  int item_beat_first [MAX_ITEMS];
+  int item_beat_last [MAX_ITEMS];
+
+  function automatic logic [7:0] tag_of(input int index);
+    return vectors[index][79:72];
+  endfunction
+
+  task automatic load_case(input string name);
+    string path;
+    int index;
+    int first;
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < VECTOR_DEPTH; i++)
+      vectors[i] = '0;
+    $readmemh(path, vectors);
+    index = 0;
+    item_count = 0;
+    while (tag_of(index) != TAG_END) begin
+      if (index >= VECTOR_DEPTH - 1 || item_count >= MAX_ITEMS) begin
+        error({"vector file ", path, " has no end tag"});
+        finish_fail();
+      end
+      first = index;
+      case (tag_of(index))
+        TAG_WRITE, TAG_COMMIT: begin
+          while (tag_of(index) == TAG_WRITE || tag_of(index) == TAG_COMMIT)
+            index++;
+          item_kind[item_count] = ITEM_GROUP;
+          item_first[item_count] = first;
+          item_last[item_count] = index - 1;
+        end
+        TAG_WORD: begin
+          while (tag_of(index) == TAG_WORD)
+            index++;
+          if (!vectors[index - 1][67]) begin
+            error($sformatf("vector file %s: slot at line %0d does not end with tlast", path, first));
+            finish_fail();
+          end
+          item_kind[item_count] = ITEM_SLOT;
+          item_first[item_count] = first;
+          item_last[item_count] = index - 1;
+          item_beat_first[item_count] = index;
+          while (tag_of(index) == TAG_BEAT)
+            index++;
+          item_beat_last[item_count] = index - 1;
+        end
+        TAG_BOUNDARY: begin
+          index++;
+          item_kind[item_count] = ITEM_BOUNDARY;
+          item_first[item_count] = first;
+          item_last[item_count] = first;
+        end
+        default: begin
+          error($sformatf("vector file %s: unexpected tag %02h at entry %0d", path, tag_of(index), index));
+          finish_fail();
+        end
+      endcase
+      item_count++;
+    end
+    $display("loaded %s: %0d entries, %0d items", path, index + 1, item_count);
+  endtask
+
+  // model the ring registers
+
+  logic [15:0] registers [1024];
+  bit commit_maybe_open = 0;
+  bit pending_two_antennas = 0;
+  bit shadow_two_antennas = 0;
+
+  function automatic logic [15:0] register_mask(input logic [9:0] address);
+    if (address == 10'h001) return 16'h013F;
+    if (address == 10'h002) return 16'h0007;
+    if (address == 10'h003) return 16'h00FF;
+    if (address == 10'h004) return 16'hFFFF;
+    if (address == 10'h005) return 16'h00FF;
+    if (address >= 10'h006 && address <= 10'h008) return 16'hFFFF;
+    if (address == 10'h009) return 16'h007F;
+    if (address == 10'h00A) return 16'h003F;
+    if (address >= 10'h010 && address <= 10'h02F) return 16'h0F3F;
+    if (address >= 10'h040 && address <= 10'h05F) return 16'hFFFF;
+    return 16'h0000;
+  endfunction
+
+  function automatic bit is_configuration(input logic [9:0] address);
+    return register_mask(address) != 16'h0000;
+  endfunction
+
+  logic [9:0] unlisted [13] = '{10'h00B, 10'h00F, 10'h030, 10'h03F, 10'h060, 10'h07F, 10'h083, 10'h08F,
+                                10'h095, 10'h0A0, 10'h100, 10'h2AA, 10'h3FF};
+
+  task automatic clear_registers();
+    for (int i = 0; i < 1024; i++)
+      registers[i] = 16'h0000;
+  endtask
+
+  // check the pass-through latency
+
+  logic [271:0] pst_history [2];
+  int pst_known = 0;
+
+  always @(posedge clk) begin
+    if (pst_known >= 2 && pst_out_data !== pst_history[1])
+      error($sformatf("pst_out_data differs from pst_in_data of two cycles earlier (bits %h)",
+                      pst_out_data ^ pst_history[1]));
+    pst_history[1] <= pst_history[0];
+    pst_history[0] <= pst_in_data;
+    if (pst_known < 2)
+      pst_known <= pst_known + 1;
+    for (int i = 0; i < 9; i++)
+      pst_in_data[32 * i +: 32] <= $urandom;
+  end
+
+  // drive the RE stream
+
+  logic [67:0] word_queue [$];
+  bit word_presented = 0;
+  bit word_without_gap = 0;
+  longint words_pushed = 0;
+  longint words_accepted = 0;
+
+  always @(posedge clk) begin
+    if (s_axis_re_tvalid && s_axis_re_tready) begin
+      word_presented = 0;
+      word_without_gap = 0;
+      words_accepted++;
+      last_progress = cycle;
+    end
+    if (!word_presented) begin
+      if (word_queue.size() > 0 && (word_without_gap || $urandom_range(99) >= re_gap_percent)) begin
+        logic [67:0] word;
+        word = word_queue.pop_front();
+        s_axis_re_tlast <= word[67];
+        s_axis_re_tuser <= word[66:64];
+        s_axis_re_tdata <= word[63:0];
+        s_axis_re_tvalid <= 1'b1;
+        word_presented = 1;
+      end else begin
+        s_axis_re_tvalid <= 1'b0;
+        s_axis_re_tlast <= 1'($urandom);
+        s_axis_re_tuser <= 3'($urandom);
+        s_axis_re_tdata <= {$urandom, $urandom};
+      end
+    end
+  end
+
+  function automatic logic [67:0] word_of(input int index);
+    return {vectors[index][67], vectors[index][66:64], vectors[index][63:0]};
+  endfunction
+
+  task automatic push_word(input logic [67:0] word);
+    word_queue.push_back(word);
+    words_pushed++;
+  endtask
+
+  task automatic wait_words_done(input longint limit);
+    longint start;
+    start = cycle;
+    while (words_accepted < words_pushed) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        error($sformatf("RE words not accepted: %0d of %0d after %0d cycles", words_accepted, words_pushed, limit));
+        finish_fail();
+      end
+    end
+  endtask
+
+  // drive the north ready
+
+  bit ready_hold = 0;
+  bit stall_armed = 0;
+  int stall_slot = 0;
+  int stall_ordinal = 0;
+  int stall_seen = 0;
+  bit stalled = 0;
+  int long_stall = 0;
+
+  always @(posedge clk) begin
+    bit take;
+    take = m_axis_sl_tvalid && m_axis_sl_tready;
+    if (stall_armed && take && m_axis_sl_tuser && !m_axis_sl_tlast && m_axis_sl_tdata[63:60] == 4'd2
+        && int'(m_axis_sl_tdata[59:48]) == stall_slot) begin
+      stall_seen++;
+      if (stall_seen == stall_ordinal) begin
+        stalled = 1;
+        ready_hold = 1;
+      end
+    end
+    if (ready_hold)
+      m_axis_sl_tready <= 1'b0;
+    else if (ready_low_percent == 0)
+      m_axis_sl_tready <= 1'b1;
+    else begin
+      if (long_stall > 0)
+        long_stall--;
+      else if ($urandom_range(1999) == 0)
+        long_stall = $urandom_range(400, 50);
+      m_axis_sl_tready <= (long_stall == 0) && ($urandom_range(99) >= ready_low_percent);
+    end
+  end
+
+  // keep the expected records and the core's state
+
+  logic [65:0] psfch_beats [$];
+  logic [65:0] sci_beats [$];
+  int records_left [4096];
+  longint tlast_cycle [4096];
+  longint sci_start_cycle [$];
+  int sci_start_slot [$];
+  longint worst_slot_cycles = 0;
+
+  bit core_checks = 0;
+  int core_edges_after_release = 0;
+  bit flushing = 1;
+  bit in_slot = 0;
+  bit after_tlast = 0;
+  bit committed_since_reset = 0;
+  int slot_count = 0;
+  int region_count [4];
+  int dropped_count = 0;
+  int candidate_count = 0;
+  int pass_count = 0;
+  int failure_count = 0;
+  int record_stream = 0;
+  int record_slot = 0;
+  bit previous_stall = 0;
+  logic [65:0] previous_beat;
+
+  task automatic clear_core_expectations();
+    psfch_beats.delete();
+    sci_beats.delete();
+    for (int i = 0; i < 4096; i++) begin
+      records_left[i] = 0;
+      tlast_cycle[i] = -1;
+    end
+    flushing = 1;
+    in_slot = 0;
+    after_tlast = 0;
+    committed_since_reset = 0;
+    slot_count = 0;
+    dropped_count = 0;
+    candidate_count = 0;
+    pass_count = 0;
+    failure_count = 0;
+    record_stream = 0;
+    previous_stall = 0;
+    shadow_two_antennas = 0;
+    pending_two_antennas = 0;
+  endtask
+
+  task automatic count_word(input logic [2:0] user);
+    int region;
+    if (user[2:1] == 2'd3) begin
+      dropped_count++;
+      return;
+    end
+    region = (user[2:1] == 2'd2) ? 2 + int'(user[0]) : int'(user[2:1]);
+    if (region == 3 && !shadow_two_antennas)
+      dropped_count++;
+    else if (region_count[region] >= 256)
+      dropped_count++;
+    else
+      region_count[region]++;
+  endtask
+
+  task automatic record_done(input int slot);
+    records_left[slot]--;
+    if (records_left[slot] == 0 && tlast_cycle[slot] >= 0) begin
+      longint latency;
+      latency = cycle - tlast_cycle[slot];
+      $display("slot %0d: last record %0d cycles after its tlast", slot, latency);
+      if (latency > worst_slot_cycles)
+        worst_slot_cycles = latency;
+    end
+  endtask
+
+  task automatic take_beat(input logic [65:0] beat);
+    logic [65:0] wanted;
+    string stream_name;
+    if (record_stream == 0) begin
+      if (!beat[65])
+        error($sformatf("record starts without tuser: beat %h", beat[63:0]));
+      if (beat[63:60] == 4'd1)
+        record_stream = 1;
+      else if (beat[63:60] == 4'd2)
+        record_stream = 2;
+      else begin
+        error($sformatf("record of unknown type %0d: beat %h", beat[63:60], beat[63:0]));
+        record_stream = 3;
+      end
+      record_slot = int'(beat[59:48]);
+      if (record_stream == 2) begin
+        sci_start_cycle.push_back(cycle);
+        sci_start_slot.push_back(record_slot);
+        candidate_count++;
+        if (beat[3])
+          pass_count++;
+        else
+          failure_count++;
+      end
+    end else if (beat[65])
+      error($sformatf("tuser high inside a record: beat %h", beat[63:0]));
+
+    stream_name = (record_stream == 1) ? "PSFCH" : "SCI";
+    if (record_stream == 1 || record_stream == 2) begin
+      if ((record_stream == 1 ? psfch_beats.size() : sci_beats.size()) == 0)
+        error($sformatf("unexpected %s beat %h tuser %0d tlast %0d", stream_name, beat[63:0], beat[65], beat[64]));
+      else begin
+        // Index and delete rather than pop_front in both arms, which Verilator evaluated together.
+        if (record_stream == 1) begin
+          wanted = psfch_beats[0];
+          psfch_beats.delete(0);
+        end else begin
+          wanted = sci_beats[0];
+          sci_beats.delete(0);
+        end
+        if (wanted !== beat)
+          error($sformatf("%s beat mismatch: got %h tuser %0d tlast %0d, expected %h tuser %0d tlast %0d",
+                          stream_name, beat[63:0], beat[65], beat[64],
+                          wanted[63:0], wanted[65], wanted[64]));
+      end
+    end
+
+    if (beat[64]) begin
+      if (record_stream == 1 || record_stream == 2)
+        record_done(record_slot);
+      record_stream = 0;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    bit word_taken;
+    bit beat_taken;
+    logic [65:0] beat;
+    cycle++;
+    word_taken = s_axis_re_tvalid && s_axis_re_tready;
+    beat_taken = m_axis_sl_tvalid && m_axis_sl_tready;
+    beat = {m_axis_sl_tuser, m_axis_sl_tlast, m_axis_sl_tdata};
+
+    if (!rst_n) begin
+      core_edges_after_release = 0;
+      if (core_checks && (s_axis_re_tready || m_axis_sl_tvalid))
+        error($sformatf("core in reset but s_axis_re_tready %0d m_axis_sl_tvalid %0d",
+                        s_axis_re_tready, m_axis_sl_tvalid));
+    end else begin
+      if (core_edges_after_release < 1000)
+        core_edges_after_release++;
+
+      // check the first accepting edge after the reset
+      if (core_checks && core_edges_after_release <= 2 && s_axis_re_tready)
+        error($sformatf("s_axis_re_tready high at edge E%0d after the core reset", core_edges_after_release));
+      if (core_checks && core_edges_after_release == 3) begin
+        if (!s_axis_re_tvalid)
+          error("bench offers no word at edge E3 after the core reset");
+        else if (!s_axis_re_tready)
+          error("word offered at edge E3 after the core reset is not accepted");
+      end
+
+      // check the RE stream rules
+      if (core_checks && core_edges_after_release >= 3) begin
+        if (flushing && !s_axis_re_tready)
+          error("s_axis_re_tready low while the ingress flushes after a core reset");
+        if (in_slot && !s_axis_re_tready)
+          error("s_axis_re_tready low in the middle of a slot");
+        if (after_tlast && s_axis_re_tready)
+          error("s_axis_re_tready high in the cycle after a slot's tlast");
+      end
+      after_tlast = 0;
+      if (word_taken) begin
+        if (flushing) begin
+          if (s_axis_re_tlast)
+            flushing = 0;
+        end else begin
+          if (!committed_since_reset)
+            error("RE word accepted before any commit since the core reset");
+          if (!in_slot) begin
+            in_slot = 1;
+            shadow_two_antennas = pending_two_antennas;
+            for (int i = 0; i < 4; i++)
+              region_count[i] = 0;
+          end
+          count_word(s_axis_re_tuser);
+          if (s_axis_re_tlast) begin
+            in_slot = 0;
+            after_tlast = 1;
+            tlast_cycle[slot_count % 4096] = cycle;
+            if (records_left[slot_count % 4096] == 0)
+              tlast_cycle[slot_count % 4096] = -1;
+            slot_count++;
+          end
+        end
+      end
+
+      // check the north stream rules
+      if (core_checks) begin
+        if (previous_stall) begin
+          if (!m_axis_sl_tvalid)
+            error("m_axis_sl_tvalid fell before its beat was taken");
+          else if (beat !== previous_beat)
+            error($sformatf("beat changed under back-pressure: %h tuser %0d tlast %0d, was %h tuser %0d tlast %0d",
+                            beat[63:0], beat[65], beat[64], previous_beat[63:0], previous_beat[65], previous_beat[64]));
+        end
+        if (record_stream != 0 && !m_axis_sl_tvalid)
+          error("m_axis_sl_tvalid low inside a record");
+        if (beat_taken) begin
+          take_beat(beat);
+          last_progress = cycle;
+        end
+        previous_stall = m_axis_sl_tvalid && !m_axis_sl_tready;
+        previous_beat = beat;
+      end
+    end
+  end
+
+  // stop a run that hangs
+
+  always @(posedge clk) begin
+    if (timeout_cycles > 0 && cycle > timeout_cycles) begin
+      error($sformatf("watchdog: test %s still running after %0d core cycles", test_name, timeout_cycles));
+      finish_fail();
+    end
+    if (core_checks && cycle - last_progress > 40000) begin
+      error("watchdog: no RE word, record beat or ring response for 40000 core cycles");
+      finish_fail();
+    end
+  end
+
+  // drive and check the ring
+
+  typedef struct packed {
+    logic respond;
+    logic data_word;
+    logic [1:0] kind;
+    logic [15:0] value;
+    logic [15:0] mask;
+    logic [15:0] tag;
+  } ring_meta_t;
+
+  ring_meta_t ring_in_meta;
+  bit ring_checks = 0;
+  int ring_edges_after_release = 0;
+  bit ring_lock = 0;
+  bit background_pause = 0;
+  int ring_tag = 0;
+  int response_tag = -1;
+  logic [1:0] response_kind;
+  logic [15:0] response_value;
+  logic [1:0] last_header_kind;
+  bit history_valid [2];
+  logic history_strobe [2];
+  logic [15:0] history_data [2];
+  ring_meta_t history_meta [2];
+
+  always @(posedge ring_clk) begin
+    ring_meta_t meta;
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_edges_after_release = 0;
+      history_valid[0] = 0;
+      history_valid[1] = 0;
+      if (ring_checks && ring_out_strobe)
+        error("ring_out_strobe high during the ring reset");
+    end else begin
+      if (ring_edges_after_release < 1000)
+        ring_edges_after_release++;
+      if (ring_checks) begin
+        meta = history_meta[1];
+        if (history_valid[1] && history_strobe[1]) begin
+          if (!ring_out_strobe)
+            error($sformatf("ring word %h not forwarded two ring cycles after it arrived", history_data[1]));
+          else if (!meta.respond) begin
+            if (ring_out_data !== history_data[1])
+              error($sformatf("ring word %h forwarded as %h", history_data[1], ring_out_data));
+          end else if (!meta.data_word) begin
+            last_header_kind = ring_out_data[15:14];
+            if (ring_out_data !== {meta.kind, history_data[1][13:0]})
+              error($sformatf("ring response header %h to request %h, expected %h", ring_out_data,
+                              history_data[1], {meta.kind, history_data[1][13:0]}));
+          end else begin
+            if ((ring_out_data & meta.mask) !== (meta.value & meta.mask))
+              error($sformatf("ring response data %h (mask %h), expected %h, request data %h", ring_out_data,
+                              meta.mask, meta.value, history_data[1]));
+            response_kind = last_header_kind;
+            response_value = ring_out_data;
+            response_tag = int'(meta.tag);
+            last_progress = cycle;
+          end
+        end else if (ring_out_strobe)
+          error("ring_out_strobe high without a word two ring cycles earlier");
+      end
+      history_valid[1] = history_valid[0];
+      history_strobe[1] = history_strobe[0];
+      history_data[1] = history_data[0];
+      history_meta[1] = history_meta[0];
+      history_valid[0] = ring_edges_after_release >= 3;
+      history_strobe[0] = ring_in_strobe;
+      history_data[0] = ring_in_data;
+      history_meta[0] = ring_in_meta;
+    end
+  end
+
+  // Drive the ring a quarter period after the edge, because a task's nonblocking assignment
+  // just after an edge can reach flops clocked by that same edge in Verilator.
+  task automatic ring_word(input logic strobe, input logic [15:0] data, input ring_meta_t meta);
+    @(posedge ring_clk);
+    #1.0;
+    ring_in_strobe = strobe;
+    ring_in_data = strobe ? data : 16'($urandom);
+    ring_in_meta = strobe ? meta : '0;
+  endtask
+
+  task automatic ring_idle();
+    ring_word(1'b0, 16'h0000, '0);
+  endtask
+
+  task automatic acquire_ring();
+    while (ring_lock)
+      @(posedge ring_clk);
+    ring_lock = 1;
+  endtask
+
+  task automatic release_ring();
+    ring_lock = 0;
+  endtask
+
+  function automatic logic [15:0] header_of(input logic [1:0] kind, input logic [3:0] node, input logic [9:0] address);
+    return {kind, node, address};
+  endfunction
+
+  // Send one frame to this node without waiting for its response
+  task automatic ring_request(input logic [1:0] kind, input logic [9:0] address, input logic [15:0] data,
+                              input logic [1:0] expect_kind, input logic [15:0] expect_value,
+                              input logic [15:0] expect_mask, output int tag);
+    ring_meta_t meta;
+    ring_tag = (ring_tag + 1) % 65536;
+    tag = ring_tag;
+    meta.respond = 1'b1;
+    meta.data_word = 1'b0;
+    meta.kind = expect_kind;
+    meta.value = expect_value;
+    meta.mask = expect_mask;
+    meta.tag = 16'(tag);
+    ring_word(1'b1, header_of(kind, ring_node_id, address), meta);
+    meta.data_word = 1'b1;
+    ring_word(1'b1, data, meta);
+  endtask
+
+  task automatic wait_response(input int tag, output logic [1:0] kind, output logic [15:0] value);
+    for (int i = 0; i < 12; i++) begin
+      @(posedge ring_clk);
+      if (response_tag == tag) begin
+        kind = response_kind;
+        value = response_value;
+        return;
+      end
+    end
+    error($sformatf("no ring response to request %0d", tag));
+    finish_fail();
+  endtask
+
+  task automatic ring_access(input logic [1:0] kind, input logic [9:0] address, input logic [15:0] data,
+                             input logic [1:0] expect_kind, input logic [15:0] expect_value,
+                             input logic [15:0] expect_mask, output logic [15:0] value);
+    int tag;
+    logic [1:0] got_kind;
+    acquire_ring();
+    ring_request(kind, address, data, expect_kind, expect_value, expect_mask, tag);
+    ring_idle();
+    release_ring();
+    wait_response(tag, got_kind, value);
+  endtask
+
+  task automatic ring_write(input logic [9:0] address, input logic [15:0] data, input logic [1:0] expect_kind);
+    logic [15:0] value;
+    ring_access(KIND_WRITE, address, data, expect_kind, data & register_mask(address),
+                expect_kind == KIND_RESPONSE ? 16'hFFFF : 16'h0000, value);
+    if (expect_kind == KIND_RESPONSE && is_configuration(address))
+      registers[address] = data & register_mask(address);
+  endtask
+
+  task automatic ring_read_expect(input logic [9:0] address, input logic [1:0] expect_kind,
+                                  input logic [15:0] expect_value, input logic [15:0] expect_mask);
+    logic [15:0] value;
+    ring_access(KIND_READ, address, 16'($urandom), expect_kind, expect_value, expect_mask, value);
+  endtask
+
+  task automatic ring_read(input logic [9:0] address, output logic [15:0] value);
+    ring_access(KIND_READ, address, 16'($urandom), KIND_RESPONSE, 16'h0000, 16'h0000, value);
+  endtask
+
+  // Poll STATUS until the masked bits read as wanted
+  task automatic wait_status(input logic [15:0] bits, input logic [15:0] wanted, input int limit, input string what);
+    logic [15:0] status;
+    int start;
+    start = int'(ring_cycle);
+    forever begin
+      ring_read(ADDRESS_STATUS, status);
+      if ((status & bits) == wanted)
+        return;
+      if (int'(ring_cycle) - start > limit) begin
+        error($sformatf("%s: STATUS %h after %0d ring cycles", what, status, limit));
+        finish_fail();
+      end
+      repeat (4) @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic wait_status_clear(input logic [15:0] bits, input int limit, input string what);
+    wait_status(bits, 16'h0000, limit, what);
+  endtask
+
+  task automatic wait_commit_closed(input int limit);
+    if (commit_maybe_open)
+      wait_status_clear(16'h0001, limit, "commit not closed");
+    commit_maybe_open = 0;
+  endtask
+
+  task automatic ring_commit();
+    committed_since_reset = 1;
+    pending_two_antennas = registers[ADDRESS_PSFCH_CFG][8];
+    ring_write(ADDRESS_COMMIT, 16'h0000, KIND_RESPONSE);
+    commit_maybe_open = 1;
+    // Let the request reach the core before the next slot's words are offered.
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // send frames that pass this node or leave its registers alone
+  task automatic background_frame();
+    ring_meta_t meta;
+    logic [3:0] node;
+    int choice;
+    choice = $urandom_range(5);
+    meta = '0;
+    node = 4'($urandom);
+    if (node == ring_node_id)
+      node = node + 4'd1;
+    case (choice)
+      0, 1: begin
+        ring_word(1'b1, header_of(2'($urandom), node, 10'($urandom)), meta);
+        ring_word(1'b1, 16'($urandom), meta);
+      end
+      2: begin
+        ring_word(1'b1, header_of(2'($urandom_range(3, 2)), ring_node_id, 10'($urandom)), meta);
+        ring_word(1'b1, 16'($urandom), meta);
+      end
+      3, 4: begin
+        meta.respond = 1'b1;
+        meta.kind = KIND_RESPONSE;
+        meta.value = ID_VALUE;
+        meta.mask = 16'hFFFF;
+        ring_word(1'b1, header_of(KIND_READ, ring_node_id, ADDRESS_ID), meta);
+        meta.data_word = 1'b1;
+        ring_word(1'b1, 16'($urandom), meta);
+      end
+      default: begin
+        ring_word(1'b1, header_of(KIND_WRITE, ring_node_id, ADDRESS_PAYLOAD), meta);
+        ring_idle();
+      end
+    endcase
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge ring_clk);
+      if (background_enable && !background_pause && !ring_lock && ring_rst_n) begin
+        acquire_ring();
+        repeat ($urandom_range(3, 1))
+          background_frame();
+        ring_idle();
+        release_ring();
+        repeat ($urandom_range(6))
+          @(posedge ring_clk);
+      end
+    end
+  end
+
+  // assert and release the resets
+
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(core_period * 0.1);
+    rst_n = 1'b0;
+    #(core_period * 0.05);
+    if (s_axis_re_tready || m_axis_sl_tvalid)
+      error($sformatf("in the cycle the core reset arrives: s_axis_re_tready %0d m_axis_sl_tvalid %0d",
+                      s_axis_re_tready, m_axis_sl_tvalid));
+    clear_core_expectations();
+    ready_hold = 0;
+    stall_armed = 0;
+  endtask
+
+  // The caller has queued at least one word, so a word is offered at E3.
+  task automatic release_core_reset();
+    if (word_queue.size() == 0 && !word_presented) begin
+      error("bench has no word to offer after the core reset");
+      finish_fail();
+    end
+    word_without_gap = 1;
+    @(posedge clk);
+    #(core_period * 0.1);
+    rst_n = 1'b1;
+    repeat (3)
+      @(posedge clk);
+  endtask
+
+  // The caller has just seen a ring edge.
+  task automatic assert_ring_reset();
+    #0.3;
+    ring_rst_n = 1'b0;
+    #0.05;
+    if (ring_out_strobe)
+      error("ring_out_strobe high in the cycle the ring reset arrives");
+    clear_registers();
+    commit_maybe_open = 0;
+  endtask
+
+  // The next frame's header is on ring_in_data at E3.
+  task automatic release_ring_reset();
+    @(posedge ring_clk);
+    #0.3;
+    ring_in_strobe = 1'b0;
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+  endtask
+
+  // queue the flush word that a core reset needs before the first slot
+  task automatic push_flush_word();
+    push_word({1'b1, 3'b110, $urandom, $urandom});
+  endtask
+
+  // play the case
+
+  task automatic push_slot(input int item);
+    int slot;
+    int records;
+    int stream;
+    logic [65:0] beat;
+    slot = slot_count % 4096;
+    records = 0;
+    stream = 0;
+    for (int k = item_beat_first[item]; k <= item_beat_last[item]; k++) begin
+      beat = vectors[k][65:0];
+      if (beat[65]) begin
+        records++;
+        stream = (beat[63:60] == 4'd1) ? 1 : 2;
+        if (int'(beat[59:48]) != slot)
+          error($sformatf("vector record of slot %0d where the bench counts slot %0d", beat[59:48], slot));
+      end
+      if (stream == 1)
+        psfch_beats.push_back(beat);
+      else
+        sci_beats.push_back(beat);
+    end
+    records_left[slot] = records;
+    tlast_cycle[slot] = -1;
+    for (int k = item_first[item]; k <= item_last[item]; k++)
+      push_word(word_of(k));
+    $display("slot %0d: %0d words, %0d records", slot, item_last[item] - item_first[item] + 1, records);
+  endtask
+
+  task automatic play_group(input int item);
+    wait_commit_closed(60000);
+    for (int k = item_first[item]; k <= item_last[item]; k++) begin
+      if (tag_of(k) == TAG_WRITE)
+        ring_write(vectors[k][25:16], vectors[k][15:0], KIND_RESPONSE);
+      else
+        ring_commit();
+    end
+  endtask
+
+  // Play items first to last. The first slot after a core reset is offered before its
+  // commit, so that a word accepted without a commit is seen.
+  task automatic play(input int first, input int last);
+    int item;
+    item = first;
+    while (item <= last) begin
+      if (item_kind[item] == ITEM_GROUP) begin
+        if (!committed_since_reset && item < last && item_kind[item + 1] == ITEM_SLOT) begin
+          push_slot(item + 1);
+          play_group(item);
+          wait_words_done(200000);
+          item += 2;
+          continue;
+        end
+        play_group(item);
+      end else if (item_kind[item] == ITEM_SLOT) begin
+        push_slot(item);
+        wait_words_done(200000);
+      end
+      item++;
+    end
+  endtask
+
+  task automatic wait_records_done(input longint limit);
+    longint start;
+    start = cycle;
+    while (psfch_beats.size() > 0 || sci_beats.size() > 0 || record_stream != 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        logic [65:0] beat;
+        if (psfch_beats.size() > 0) begin
+          beat = psfch_beats[0];
+          error($sformatf("%0d PSFCH beats missing, next %h", psfch_beats.size(), beat[63:0]));
+        end
+        if (sci_beats.size() > 0) begin
+          beat = sci_beats[0];
+          error($sformatf("%0d SCI beats missing, next %h", sci_beats.size(), beat[63:0]));
+        end
+        error("records missing at the end of the test");
+        finish_fail();
+      end
+    end
+    // wait, so that any further beat is seen as unexpected
+    repeat (300)
+      @(posedge clk);
+  endtask
+
+  // compare the status counters with what the bench has seen
+  task automatic check_counters();
+    $display("checking the status counters through a snapshot");
+    ring_write(ADDRESS_SNAPSHOT, 16'h0000, KIND_RESPONSE);
+    wait_status_clear(16'h0002, 400, "snapshot not completed");
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h000C, 16'hFFFF);
+    ring_read_expect(10'h090, KIND_RESPONSE, 16'(slot_count), 16'hFFFF);
+    ring_read_expect(10'h091, KIND_RESPONSE, 16'(candidate_count), 16'hFFFF);
+    ring_read_expect(10'h092, KIND_RESPONSE, 16'(pass_count), 16'hFFFF);
+    ring_read_expect(10'h093, KIND_RESPONSE, 16'(failure_count), 16'hFFFF);
+    ring_read_expect(10'h094, KIND_RESPONSE, 16'(dropped_count), 16'hFFFF);
+    $display("counters: %0d slots, %0d candidates, %0d CRC passes, %0d CRC failures, %0d dropped words",
+             slot_count, candidate_count, pass_count, failure_count, dropped_count);
+  endtask
+
+  // Reset both domains, release the ring first and read ID at its E3, then release the core
+  // with the flush word at its E3.
+  task automatic power_up(input bit hold_core);
+    repeat (8)
+      @(posedge clk);
+    core_checks = 1;
+    ring_checks = 1;
+    release_ring_reset();
+    ring_read_expect(ADDRESS_ID, KIND_RESPONSE, ID_VALUE, 16'hFFFF);
+    if (hold_core)
+      return;
+    push_flush_word();
+    release_core_reset();
+    wait_words_done(100);
+    wait_status(16'h0004, 16'h0004, 40, "STATUS does not show the core out of reset");
+    ring_read_expect(ADDRESS_SNAP_SLOTS, KIND_ERROR, 16'h0000, 16'h0000);
+  endtask
+
+  task automatic finish_pass();
+    if (errors > 0) begin
+      finish_fail();
+      return;
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // report the figures of back-to-back slots
+
+  task automatic report_figures(input bit candidates, input string prefix);
+    longint first_start;
+    longint last_start;
+    int count;
+    count = 0;
+    first_start = -1;
+    last_start = -1;
+    foreach (sci_start_cycle[i]) begin
+      if (sci_start_slot[i] >= 1) begin
+        if (first_start < 0)
+          first_start = sci_start_cycle[i];
+        last_start = sci_start_cycle[i];
+        count++;
+      end
+    end
+    $display("%sslot_cycles %0d", prefix, worst_slot_cycles);
+    if (worst_slot_cycles == 0)
+      error("no slot latency measured");
+    if (worst_slot_cycles > 9000)
+      error($sformatf("a slot took %0d cycles from its tlast to its last record, limit 9000", worst_slot_cycles));
+    if (candidates) begin
+      if (count < 2)
+        error("too few candidates to measure candidate_cycles");
+      else begin
+        longint mean;
+        mean = (last_start - first_start + (count - 1) / 2) / (count - 1);
+        $display("%scandidate_cycles %0d", prefix, mean);
+        if (mean > 1400)
+          error($sformatf("%0d cycles between candidates, limit 1400", mean));
+      end
+    end
+  endtask
+
+  // run the tests
+
+  task automatic test_case(input string name);
+    load_case(name);
+    power_up(0);
+    play(0, item_count - 1);
+    $display("all RE words sent, waiting for the records");
+    wait_records_done(60000);
+    check_counters();
+  endtask
+
+  task automatic test_workload();
+    test_case("workload");
+    report_figures(1, "FIGURE ");
+  endtask
+
+  task automatic test_largest();
+    test_case("largest");
+    report_figures(0, "FIGURE ");
+  endtask
+
+  // Core reset in mid-slot and in mid-record
+  task automatic test_core_reset();
+    int boundary;
+    int first_slot;
+    int second_slot;
+    int group;
+    int accepted_before;
+    int cut;
+    int ordinal;
+    logic [15:0] value;
+    load_case("core_reset");
+    boundary = -1;
+    for (int i = 0; i < item_count; i++)
+      if (item_kind[i] == ITEM_BOUNDARY)
+        boundary = i;
+    group = 0;
+    first_slot = 1;
+    second_slot = 2;
+    if (boundary != 3 || item_kind[0] != ITEM_GROUP || item_kind[1] != ITEM_SLOT || item_kind[2] != ITEM_SLOT) begin
+      error("core_reset vectors: expected a configuration, two slots and a boundary");
+      finish_fail();
+    end
+    power_up(0);
+
+    // take a snapshot before the reset, so that SNAP_* are readable
+    ring_write(ADDRESS_SNAPSHOT, 16'h0000, KIND_RESPONSE);
+    wait_status_clear(16'h0002, 400, "snapshot not completed");
+    ring_read_expect(ADDRESS_SNAP_SLOTS, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+
+    // reset in mid-slot
+    $display("core reset in the middle of a slot");
+    accepted_before = int'(words_accepted);
+    push_slot(first_slot);
+    play_group(group);
+    cut = (item_last[first_slot] - item_first[first_slot]) * 2 / 5;
+    while (int'(words_accepted) - accepted_before < cut)
+      @(negedge clk);
+    assert_core_reset();
+    word_queue.delete();
+    words_pushed = words_accepted + (word_presented ? 1 : 0);
+    for (int k = item_first[first_slot] + int'(words_accepted) - accepted_before + 1; k < item_last[first_slot]; k++)
+      push_word(word_of(k));
+    repeat (5)
+      push_word({1'b0, 3'b110, $urandom, $urandom});
+    push_word(word_of(item_last[first_slot]));
+
+    // access the ring while the core is in reset
+    repeat (4)
+      @(posedge ring_clk);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    ring_read_expect(ADDRESS_SNAP_SLOTS, KIND_ERROR, 16'h0000, 16'h0000);
+    ring_write(ADDRESS_SNAPSHOT, 16'h0000, KIND_RESPONSE);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0002, 16'hFFFF);
+    ring_write(ADDRESS_SNAPSHOT, 16'h0000, KIND_ERROR);
+    ring_read_expect(10'h094, KIND_ERROR, 16'h0000, 16'h0000);
+    release_core_reset();
+    wait_status_clear(16'h0002, 400, "snapshot opened in reset not completed");
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h000C, 16'hFFFF);
+    for (int a = 0; a < 5; a++)
+      ring_read_expect(ADDRESS_SNAP_SLOTS + 10'(a), KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    wait_words_done(5000);
+    if (flushing)
+      error("ingress still flushing after the tlast that ends the flush");
+
+    // check that the flushed words are not counted
+    ring_write(ADDRESS_SNAPSHOT, 16'h0000, KIND_RESPONSE);
+    wait_status_clear(16'h0002, 400, "snapshot not completed");
+    for (int a = 0; a < 5; a++)
+      ring_read_expect(ADDRESS_SNAP_SLOTS + 10'(a), KIND_RESPONSE, 16'h0000, 16'hFFFF);
+
+    // play the segment again and reset in the middle of a record of its second slot
+    $display("segment before the boundary again, core reset in the middle of a record");
+    ordinal = 0;
+    for (int k = item_beat_first[second_slot]; k <= item_beat_last[second_slot]; k++)
+      if (vectors[k][65] && vectors[k][63:60] == 4'd2 && !vectors[k][64])
+        ordinal++;
+    if (ordinal == 0) begin
+      error("core_reset vectors: the second slot has no SCI record with a payload");
+      finish_fail();
+    end
+    stall_slot = 1;
+    stall_ordinal = ordinal;
+    stall_seen = 0;
+    stalled = 0;
+    stall_armed = 1;
+    play(0, second_slot);
+    begin
+      longint start;
+      start = cycle;
+      while (!stalled) begin
+        @(negedge clk);
+        if (cycle - start > 60000) begin
+          error("no SCI record of the second slot to cut");
+          finish_fail();
+        end
+      end
+    end
+    repeat (40)
+      @(posedge clk);
+    if (!m_axis_sl_tvalid)
+      error("m_axis_sl_tvalid low inside a stalled record");
+
+    // Open a snapshot and reset the core before the request can reach it.
+    acquire_ring();
+    begin
+      int tag;
+      logic [1:0] kind;
+      ring_request(KIND_WRITE, ADDRESS_SNAPSHOT, 16'h0000, KIND_RESPONSE, 16'h0000, 16'hFFFF, tag);
+      @(posedge ring_clk);
+      assert_core_reset();
+      ring_in_strobe = 1'b0;
+      ring_in_meta = '0;
+      release_ring();
+      wait_response(tag, kind, value);
+    end
+    repeat (3)
+      @(posedge ring_clk);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0002, 16'hFFFF);
+    ring_read_expect(ADDRESS_SNAP_SLOTS, KIND_ERROR, 16'h0000, 16'h0000);
+    for (int k = item_last[second_slot] - 63; k <= item_last[second_slot]; k++)
+      push_word(word_of(k));
+    release_core_reset();
+    wait_status_clear(16'h0002, 400, "snapshot open across the core reset not completed");
+    for (int a = 0; a < 5; a++)
+      ring_read_expect(ADDRESS_SNAP_SLOTS + 10'(a), KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    wait_words_done(5000);
+
+    // play the segment after the boundary, whose commit is applied at once with no slot
+    $display("segment after the boundary");
+    play_group(boundary + 1);
+    wait_status_clear(16'h0001, 40, "commit after a core reset not applied at once");
+    commit_maybe_open = 0;
+    play(boundary + 2, item_count - 1);
+    wait_records_done(60000);
+    check_counters();
+  endtask
+
+  // Ring resets in mid-traffic, in a configuration burst and during an open commit
+  task automatic test_ring_reset();
+    int accepted_before;
+    int half;
+    logic [15:0] status;
+    load_case("ring_reset");
+    for (int i = 0; i < 8; i++)
+      if (item_kind[i] != (i % 2 == 0 ? ITEM_GROUP : ITEM_SLOT)) begin
+        error("ring_reset vectors: expected four configurations and slots");
+        finish_fail();
+      end
+    power_up(0);
+    background_enable = 1;
+
+    // reset in mid-traffic, while the first slot streams in
+    $display("ring reset in mid-traffic");
+    accepted_before = int'(words_accepted);
+    push_slot(1);
+    play_group(0);
+    while (int'(words_accepted) - accepted_before < 300)
+      @(negedge clk);
+    // Reset just after two words in a row have arrived, so both are in flight.
+    begin
+      logic previous_strobe;
+      previous_strobe = 1'b0;
+      forever begin
+        @(posedge ring_clk);
+        if (previous_strobe && ring_in_strobe)
+          break;
+        previous_strobe = ring_in_strobe;
+      end
+    end
+    background_pause = 1;
+    assert_ring_reset();
+    repeat (3)
+      @(posedge ring_clk);
+    while (ring_lock)
+      @(posedge ring_clk);
+    acquire_ring();
+    release_ring_reset();
+    release_ring();
+    ring_read_expect(ADDRESS_ID, KIND_RESPONSE, ID_VALUE, 16'hFFFF);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0004, 16'h0007);
+    ring_read_expect(ADDRESS_PAYLOAD, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    ring_read_expect(ADDRESS_PSFCH_CFG, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    background_pause = 0;
+    wait_words_done(200000);
+
+    // reset in the middle of a configuration burst
+    $display("ring reset in a configuration burst");
+    half = (item_last[2] - item_first[2]) / 2;
+    wait_commit_closed(60000);
+    background_pause = 1;
+    for (int k = item_first[2]; k < item_first[2] + half; k++)
+      ring_write(vectors[k][25:16], vectors[k][15:0], KIND_RESPONSE);
+    while (ring_lock)
+      @(posedge ring_clk);
+    acquire_ring();
+    begin
+      int tag;
+      ring_request(KIND_WRITE, vectors[item_first[2] + half][25:16], vectors[item_first[2] + half][15:0],
+                   KIND_RESPONSE, 16'h0000, 16'h0000, tag);
+      @(posedge ring_clk);
+      assert_ring_reset();
+      repeat (2)
+        @(posedge ring_clk);
+      release_ring_reset();
+      // The first replayed write is on ring_in_data at E3.
+      ring_request(KIND_WRITE, vectors[item_first[2]][25:16], vectors[item_first[2]][15:0],
+                   KIND_RESPONSE, vectors[item_first[2]][15:0] & register_mask(vectors[item_first[2]][25:16]),
+                   16'hFFFF, tag);
+      registers[vectors[item_first[2]][25:16]] = vectors[item_first[2]][15:0] & register_mask(vectors[item_first[2]][25:16]);
+      ring_idle();
+      release_ring();
+      begin
+        logic [1:0] kind;
+        logic [15:0] value;
+        wait_response(tag, kind, value);
+      end
+    end
+    background_pause = 0;
+    play(2, 3);
+
+    // reset during an open commit, while the second slot is decoded
+    $display("ring reset during an open commit");
+    play_group(4);
+    ring_read(ADDRESS_STATUS, status);
+    if (!status[0])
+      $display("note: commit closed before the ring reset");
+    background_pause = 1;
+    while (ring_lock)
+      @(posedge ring_clk);
+    acquire_ring();
+    @(posedge ring_clk);
+    assert_ring_reset();
+    repeat (2)
+      @(posedge ring_clk);
+    release_ring_reset();
+    release_ring();
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0004, 16'h0007);
+    ring_read_expect(ADDRESS_PAYLOAD, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    background_pause = 0;
+    // The core keeps its configuration, so the third slot goes without a new commit.
+    pending_two_antennas = shadow_two_antennas;
+    play(5, 5);
+
+    // write the configuration again and commit it
+    play(6, item_count - 1);
+    wait_records_done(60000);
+    check_counters();
+  endtask
+
+  // Registers, error responses and forwarding
+  task automatic test_registers();
+    logic [15:0] value;
+    logic [15:0] data;
+    int tag;
+    int slot_item;
+    load_case("smallest");
+    power_up(1);
+
+    // read the reset values with the core in reset
+    $display("register reset values");
+    ring_read_expect(ADDRESS_ID, KIND_RESPONSE, ID_VALUE, 16'hFFFF);
+    for (int a = 0; a < 1024; a++)
+      if (is_configuration(10'(a)))
+        ring_read_expect(10'(a), KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    ring_read_expect(ADDRESS_COMMIT, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    ring_read_expect(ADDRESS_SNAPSHOT, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    for (int a = 0; a < 5; a++)
+      ring_read_expect(ADDRESS_SNAP_SLOTS + 10'(a), KIND_ERROR, 16'h0000, 16'h0000);
+
+    // open a snapshot while the core is in reset
+    ring_write(ADDRESS_SNAPSHOT, 16'h0000, KIND_RESPONSE);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0002, 16'hFFFF);
+    ring_write(ADDRESS_SNAPSHOT, 16'h0000, KIND_ERROR);
+    ring_read_expect(ADDRESS_SNAP_SLOTS, KIND_ERROR, 16'h0000, 16'h0000);
+    push_flush_word();
+    release_core_reset();
+    wait_status_clear(16'h0002, 400, "snapshot opened in reset not completed");
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h000C, 16'hFFFF);
+    for (int a = 0; a < 5; a++)
+      ring_read_expect(ADDRESS_SNAP_SLOTS + 10'(a), KIND_RESPONSE, 16'h0000, 16'hFFFF);
+
+    // write and read back every configuration register
+    $display("register writes and reads");
+    for (int a = 0; a < 1024; a++)
+      if (is_configuration(10'(a))) begin
+        data = 16'($urandom);
+        ring_write(10'(a), data, KIND_RESPONSE);
+      end
+    for (int a = 0; a < 1024; a++)
+      if (is_configuration(10'(a)))
+        ring_read_expect(10'(a), KIND_RESPONSE, registers[a], 16'hFFFF);
+    ring_read_expect(ADDRESS_COMMIT, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+
+    // provoke the error responses
+    $display("error responses");
+    ring_write(ADDRESS_ID, 16'($urandom), KIND_ERROR);
+    ring_write(ADDRESS_STATUS, 16'($urandom), KIND_ERROR);
+    for (int a = 0; a < 5; a++)
+      ring_write(ADDRESS_SNAP_SLOTS + 10'(a), 16'($urandom), KIND_ERROR);
+    ring_read_expect(ADDRESS_ID, KIND_RESPONSE, ID_VALUE, 16'hFFFF);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h000C, 16'hFFFF);
+    ring_read_expect(ADDRESS_SNAP_SLOTS, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    foreach (unlisted[i]) begin
+      ring_read_expect(unlisted[i], KIND_ERROR, 16'h0000, 16'h0000);
+      ring_write(unlisted[i], 16'($urandom), KIND_ERROR);
+    end
+
+    // forward frames back to back, and a header without data
+    $display("forwarding");
+    acquire_ring();
+    for (int n = 0; n < 16; n++) begin
+      ring_meta_t pass;
+      pass = '0;
+      if (4'(n) != ring_node_id) begin
+        ring_word(1'b1, header_of(2'(n), 4'(n), 10'($urandom)), pass);
+        ring_word(1'b1, 16'($urandom), pass);
+      end else begin
+        ring_word(1'b1, header_of(KIND_RESPONSE, ring_node_id, ADDRESS_PAYLOAD), pass);
+        ring_word(1'b1, 16'($urandom), pass);
+        ring_word(1'b1, header_of(KIND_ERROR, ring_node_id, ADDRESS_ID), pass);
+        ring_word(1'b1, 16'($urandom), pass);
+      end
+      ring_request(KIND_READ, 10'h010 + 10'(n), 16'($urandom), KIND_RESPONSE, registers[10'h010 + n], 16'hFFFF, tag);
+    end
+    value = registers[ADDRESS_PAYLOAD];
+    ring_word(1'b1, header_of(KIND_WRITE, ring_node_id, ADDRESS_PAYLOAD), '0);
+    ring_idle();
+    ring_word(1'b1, header_of(KIND_READ, ring_node_id, ADDRESS_ID), '0);
+    ring_idle();
+    data = 16'($urandom);
+    ring_request(KIND_WRITE, 10'h011, data, KIND_RESPONSE, data & register_mask(10'h011), 16'hFFFF, tag);
+    registers[10'h011] = data & register_mask(10'h011);
+    ring_word(1'b1, header_of(KIND_WRITE, ring_node_id, ADDRESS_PAYLOAD), '0);
+    ring_idle();
+    release_ring();
+    ring_read_expect(ADDRESS_PAYLOAD, KIND_RESPONSE, value, 16'hFFFF);
+    ring_read_expect(10'h011, KIND_RESPONSE, registers[10'h011], 16'hFFFF);
+
+    // commit the first configuration, which the idle core applies at once
+    $display("commit with the core idle");
+    play_group(0);
+    wait_status_clear(16'h0001, 40, "commit with the core idle not applied at once");
+    commit_maybe_open = 0;
+
+    // open a commit in the middle of a slot, where it stays open until the store is released
+    $display("commit open during a slot");
+    slot_item = 1;
+    push_slot(slot_item);
+    void'(word_queue.pop_back());
+    words_pushed--;
+    wait_words_done(5000);
+    ring_write(ADDRESS_COMMIT, 16'h0000, KIND_RESPONSE);
+    repeat (4)
+      @(posedge ring_clk);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h000D, 16'hFFFF);
+    data = registers[ADDRESS_PAYLOAD] ^ 16'h0001;
+    ring_write(ADDRESS_PAYLOAD, data, KIND_ERROR);
+    ring_write(10'h040, data, KIND_ERROR);
+    ring_write(ADDRESS_COMMIT, 16'h0000, KIND_ERROR);
+    ring_write(ADDRESS_SNAPSHOT, 16'h0000, KIND_ERROR);
+    ring_read_expect(ADDRESS_PAYLOAD, KIND_RESPONSE, registers[ADDRESS_PAYLOAD], 16'hFFFF);
+    ring_read_expect(10'h040, KIND_RESPONSE, registers[10'h040], 16'hFFFF);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h000D, 16'hFFFF);
+    push_word(word_of(item_last[slot_item]));
+    wait_words_done(5000);
+    commit_maybe_open = 1;
+    wait_commit_closed(60000);
+
+    // play the rest of the case with frames passing by
+    background_enable = 1;
+    play(slot_item + 1, item_count - 1);
+    wait_records_done(60000);
+    background_enable = 0;
+    check_counters();
+  endtask
+
+  // pick the test
+
+  initial begin
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    s_axis_re_tvalid = 1'b0;
+    s_axis_re_tlast = 1'b0;
+    s_axis_re_tuser = 3'd0;
+    s_axis_re_tdata = 64'd0;
+    m_axis_sl_tready = 1'b1;
+    ring_in_strobe = 1'b0;
+    ring_in_data = 16'h0000;
+    ring_in_meta = '0;
+    pst_in_data = '0;
+    scan_in = 16'h0000;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    previous_beat = '0;
+    for (int i = 0; i < 2; i++) begin
+      history_valid[i] = 0;
+      history_strobe[i] = 1'b0;
+      history_data[i] = 16'h0000;
+      history_meta[i] = '0;
+      pst_history[i] = '0;
+    end
+    for (int i = 0; i < 4; i++)
+      region_count[i] = 0;
+    clear_registers();
+    clear_core_expectations();
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($urandom(seed));
+    ring_node_id = 4'h5;
+    case (test_name)
+      "workload": timeout_cycles = 120000;
+      "largest": timeout_cycles = 120000;
+      "smallest": timeout_cycles = 60000;
+      "mixed": timeout_cycles = 150000;
+      "cloning": timeout_cycles = 60000;
+      "backpressure": begin
+        timeout_cycles = 250000;
+        re_gap_percent = 30;
+        ready_low_percent = 40;
+        background_enable = 1;
+        ring_node_id = 4'h9;
+      end
+      "core_reset": begin
+        timeout_cycles = 150000;
+        ring_node_id = 4'h3;
+      end
+      "ring_reset": begin
+        timeout_cycles = 120000;
+        ring_node_id = 4'hC;
+      end
+      "registers": begin
+        timeout_cycles = 80000;
+        ring_node_id = 4'hA;
+      end
+      default: begin
+        error({"unknown test ", test_name});
+        finish_fail();
+      end
+    endcase
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "mixed";
+    $display("test %s, seed %0d, node %0d", test_name, seed, ring_node_id);
+
+    case (test_name)
+      "workload": test_workload();
+      "largest": test_largest();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      "backpressure": test_case(case_name);
+      default: test_case(test_name);
+    endcase
+    finish_pass();
+  end
+
+endmodule

@@ -314,6 +314,47 @@ its latency is 6T - 930: 7,170 cycles at T = 1,350 and 8,080 at T = 1,500 (A = 1
 the MAC's 9,000. The supported payload range is A = 16 to 140, which includes shortened
 candidates (K/E above 7/16 from A = 134).
 
+List decoder
+~~~~~~~~~~~~
+
+The decoder issues one step a cycle from a schedule that the frozen set fixes, so the read
+latency of the macros is hidden: a step's address goes out two cycles before the step is
+computed from the registered read data. Node sizes 512 to 64 give four outputs a cycle. The
+node-64 words are read in bit-reversed order, so that nodes 32 and 16 follow on the fly. For
+nodes 32, 16 and 8 the decoder keeps both g values (b + a and b - a) instead of the LLRs, so
+that every later g is a select.
+
+Each ``fakeregfile_64x64`` holds one path's LLRs of node sizes 256, 128 and 64 (words 0 to 55),
+its payload bits (56 to 58) and the partial sums of the 64-bit blocks (60 to 62). The node-32
+sums and differences rotate through words that are dead during that block. A path-pointer
+table gives, for each path and each stored level, partial-sum word and payload word, the macro
+that owns it. A cloned path copies its parent's row, and a path owns an entry once it writes
+it.
+
+The path-management loop takes three cycles per information bit: the metrics of the eight
+candidates (12-bit, saturating), the choice of four and the path slots, then the copy of the
+per-path state. Meanwhile the next bit's LLR is computed for both values of the current bit in
+every path, and the copy cycle only selects. A frozen bit takes one cycle. An information bit
+that opens a group of eight takes one more cycle for the node-8 values. A half is released
+after the last read of its frozen set, so the next candidate can be de-rate-matched into it
+while the current one finishes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - A
+     - Cycles per candidate (unit bench)
+   * - 16
+     - 1,233
+   * - 64
+     - 1,332
+   * - 100
+     - 1,406
+   * - 134
+     - 1,476
+   * - 140
+     - 1,489
+
 Clocks, resets and crossings
 ----------------------------
 

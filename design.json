@@ -75,7 +75,9 @@
       "+test=backpressure +case=largest +seed=4",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=busy_reset",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

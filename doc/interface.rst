@@ -536,3 +536,10 @@ the two edges after it.
      - ``m_axis_sl_tvalid`` stays low until a record is ready, which needs a commit and a slot.
    * - ``ring_rst_n``
      - A frame whose header is on ``ring_in_data`` at E3 is accepted and answered.
+   * - ``rst_n`` with ``test_mode`` high
+     - ``s_axis_re_tready`` rises with ``rst_n``. A word offered with ``s_axis_re_tvalid`` is accepted (and dropped as part of the flush) at E1.
+   * - ``ring_rst_n`` with ``test_mode`` high
+     - A frame whose header is on ``ring_in_data`` at E1 is accepted and answered.
+
+With ``test_mode`` high the reset synchronizers are bypassed, so each domain leaves its reset
+as soon as its reset pin rises, two edges earlier than in functional mode.

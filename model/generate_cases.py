@@ -355,8 +355,9 @@ def stream(rng, regions, order, pscch_antenna_random=False):
 
 
 class Slot:
-    def __init__(self, config, words, states=(), plans=(), expect_crc=None, note=""):
+    def __init__(self, config, words, states=(), plans=(), expect_crc=None, note="", edge=False):
         self.config = config
+        self.edge = edge
         self.words = words
         self.states = list(states)
         self.plans = list(plans)
@@ -472,6 +473,10 @@ def check_slot(slot, result):
         wanted = {"dtx": decisions.DTX, "ack": decisions.ACK, "nack": decisions.NACK}[state]
         if decided != wanted:
             raise RuntimeError("%s: resource %d decided %d, sent %s" % (slot.note, r, decided, state))
+        if slot.edge:
+            if nack != config.dtx_threshold or ack != config.dtx_threshold:
+                raise RuntimeError("%s: resource %d off the edge" % (slot.note, r))
+            continue
         if state == "dtx" and max(nack, ack) * 4 > config.dtx_threshold:
             raise RuntimeError("%s: resource %d DTX too close to threshold" % (slot.note, r))
         if state != "dtx":
@@ -617,6 +622,9 @@ def mixed():
                          note="configuration change back, 5 candidates"))
     case.slot(build_slot(rng, first, ["dtx"] * 32, [noise(), noise(), noise(), good(), noise()], order="interleaved",
                          expect_crc={3: True}, note="every resource DTX, one candidate, interleaved"))
+
+    # Energy edges, resource counts and slots without PSCCH
+    edge_slots(rng, case)
     return case.finish()
 
 
@@ -664,6 +672,144 @@ def ring_reset():
     return case.finish()
 
 
+# Energy-edge slots
+
+EDGE_PRBS = 16
+EDGE_CODES = [3, 2, 0, 1, 1, 3, 2, 0, 0, 2, 3, 1]
+
+
+# Give every lane each shift pair: even PRBs take pairs 0, 1, 2, ... and odd PRBs 3, 4, 5, ...,
+# all turned by the rotation
+def edge_shift(prb, rotation=0):
+    return (prb // 2 + 3 * (prb % 2) + rotation) % 6
+
+
+def edge_resources(count, rotation):
+    resources = []
+    for prb in range(EDGE_PRBS):
+        shift = edge_shift(prb, rotation)
+        resources += [(prb, shift), (prb, shift + 6)]
+    return resources[:count]
+
+
+# Monitor both shifts of a pair in both roles, with the DTX threshold at the edge energy
+def edge_config(num_prbs, two_antennas, num_resources, num_subchannels, payload_size, floors,
+                base_codes=BASE_CODES_U0, rotation=0):
+    energy = (floors[0] ** 2 + floors[1] ** 2) * (2 if two_antennas else 1)
+    return registers.Config(num_prbs, two_antennas, num_subchannels, payload_size, base_codes, energy,
+                            SCI_THRESHOLD, edge_resources(num_resources, rotation), polar.test_frozen_set(payload_size))
+
+
+def edge_floors(rng, floors):
+    a, b = floors if rng.randrange(2) else floors[::-1]
+    return a * rng.choice((1, -1)), b * rng.choice((1, -1))
+
+
+# Change one accumulator part by the LSB that its residue exposes
+def nudged_energy(totals, shift, part, residue):
+    values = list(totals[shift])
+    values[part] += -1 if residue == 0 else 1
+    return (values[0] >> 6) ** 2 + (values[1] >> 6) ** 2
+
+
+def check_edge_prb(config, prb, shift, antennas):
+    energies = [0] * 12
+    for totals, _ in antennas:
+        energies = [e + (real >> 6) ** 2 + (imag >> 6) ** 2 for e, (real, imag) in zip(energies, totals)]
+    if energies[shift] != config.dtx_threshold or energies[shift + 6] != config.dtx_threshold:
+        raise RuntimeError("edge PRB %d: energies %d and %d off the edge %d" % (
+            prb, energies[shift], energies[shift + 6], config.dtx_threshold))
+
+    # Check that every exposed LSB flips a decision of the pair
+    for antenna, (totals, residues) in enumerate(antennas):
+        for position, moved in enumerate((shift, shift + 6)):
+            for part in (0, 1):
+                own = (totals[moved][0] >> 6) ** 2 + (totals[moved][1] >> 6) ** 2
+                changed = list(energies)
+                changed[moved] += nudged_energy(totals, moved, part, residues[2 * position + part]) - own
+                outcome = (decisions.decide(changed[shift], changed[shift + 6], config.dtx_threshold),
+                           decisions.decide(changed[shift + 6], changed[shift], config.dtx_threshold))
+                if outcome == (decisions.NACK, decisions.NACK):
+                    raise RuntimeError("edge PRB %d antenna %d shift %d part %d hides an LSB" % (
+                        prb, antenna, moved, part))
+
+
+# Put the first 16 PRBs on energy edges and give any others one random transmission
+def edge_slot(rng, config, floors, plans, order="pscch_first", expect_crc=None, note="", rotation=0):
+    regions = pscch_regions(rng, config, plans) + [[], []]
+    for prb in range(config.num_prbs):
+        shift = edge_shift(prb, rotation)
+        antennas = []
+        for antenna in range(2 if config.two_antennas else 1):
+            if prb < EDGE_PRBS:
+                near = edge_floors(rng, floors)
+                far = edge_floors(rng, floors)
+                res, residues = tx.edge_prb_res(config.base_codes, shift, near + far, rng)
+                antennas.append((correlator.accumulators(res, config.base_codes), residues))
+            else:
+                gain = cmath.rect(rng.uniform(3000, 9000), rng.uniform(0, 2 * math.pi))
+                res = tx.psfch_res(config.base_codes, [(rng.randrange(12), gain)], PSFCH_NOISE, rng)
+            regions[2 + antenna].extend(store.pack_res(res))
+        if prb < EDGE_PRBS:
+            check_edge_prb(config, prb, shift, antennas)
+    words = stream(rng, regions, order)
+    states = ["nack"] * len(config.resources)
+    return Slot(config, words, states, plans, expect_crc, note, edge=True)
+
+
+# A slot with neither PSFCH nor PSCCH configured still ends and counts
+def empty_slot(rng, config, note):
+    words = [(store.tuser(rng.randrange(3), 0), data) for data in random_words(rng, 3)]
+    words.append((store.tuser(3, 1), rng.randrange(1 << 64)))
+    return Slot(config, words, note=note)
+
+
+def edge_slots(rng, case):
+    empty = registers.Config(0, False, 0, 64, BASE_CODES_U0, DTX_THRESHOLD, SCI_THRESHOLD, [],
+                             polar.test_frozen_set(64))
+
+    # Edge slots without PSCCH, with one antenna and with two
+    config = edge_config(EDGE_PRBS, False, 32, 0, 64, (150, 90))
+    case.slot(edge_slot(rng, config, (150, 90), [], note="energy edges, one antenna, no PSCCH"))
+    case.slot(empty_slot(rng, empty, "neither PSFCH nor PSCCH"))
+    config = edge_config(EDGE_PRBS, True, 32, 2, 100, (203, 58), base_codes=EDGE_CODES, rotation=1)
+    case.slot(edge_slot(rng, config, (203, 58), [good(), noise()], order="psfch_first", expect_crc={0: True},
+                        rotation=1, note="energy edges, two antennas, one candidate"))
+    config = edge_config(24, True, 32, 0, 100, (77, 121), base_codes=BASE_CODES_U2, rotation=2)
+    case.slot(edge_slot(rng, config, (77, 121), [], rotation=2,
+                        note="energy edges on 16 of 24 PRBs, two antennas, no PSCCH"))
+
+    # Resource counts that are not multiples of four
+    for index, (count, codes) in enumerate(((3, BASE_CODES_U2), (30, EDGE_CODES), (13, BASE_CODES_U0),
+                                            (6, BASE_CODES_U2), (14, EDGE_CODES), (18, BASE_CODES_U0),
+                                            (22, BASE_CODES_U2), (26, EDGE_CODES))):
+        config = edge_config(EDGE_PRBS, False, count, 0, 64, (118, 141), base_codes=codes, rotation=index % 6)
+        case.slot(edge_slot(rng, config, (118, 141), [], rotation=index % 6,
+                            note="energy edges, %d resources, no PSCCH" % count))
+    case.slot(empty_slot(rng, empty, "neither PSFCH nor PSCCH"))
+
+
+# Core resets while the lanes correlate and while the decoder decodes. Each segment is a
+# slot that runs to its end and a slot that the testbench cuts with a core reset, at the
+# points that it lists for the segments in order. The last segment is not cut.
+def busy_reset():
+    rng = random.Random(0x3008)
+    case = CaseWriter("busy_reset")
+    settings = ((64, (150, 90), BASE_CODES_U0), (140, (203, 58), EDGE_CODES), (16, (77, 121), BASE_CODES_U2))
+    segments = 12
+    for segment in range(segments):
+        payload_size, floors, codes = settings[segment % len(settings)]
+        config = edge_config(40, segment % 4 != 3, 32, 3, payload_size, floors, base_codes=codes,
+                             rotation=segment % 6)
+        for n in range(2):
+            cut = n == 1 and segment < segments - 1
+            case.slot(edge_slot(rng, config, floors, amplitudes(rng, 3), expect_crc=all_pass(3), rotation=segment % 6,
+                                note="energy edges, 3 candidates, %s" % ("cut by a core reset" if cut else "complete")))
+        if segment < segments - 1:
+            case.boundary()
+    return case.finish()
+
+
 def main():
     start = time.time()
     os.makedirs(os.path.normpath(CASES), exist_ok=True)
@@ -671,7 +817,7 @@ def main():
     correlator_units()
     derate_units()
     summaries = {}
-    for build in (workload, largest, smallest, mixed, cloning, core_reset, ring_reset):
+    for build in (workload, largest, smallest, mixed, cloning, core_reset, ring_reset, busy_reset):
         summaries[build.__name__] = build()
     print("done in %.1f s" % (time.time() - start))
 

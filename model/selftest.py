@@ -264,6 +264,19 @@ def main():
     ok, peak = worst_case_reached(sum_peak)
     tally.check("worst-case input stays within the bound", ok and peak == sum_peak, "reached %d" % peak)
 
+    # Place PRBs on energy edges
+    floors = (150, -90, -90, 150)
+    for shift in range(6):
+        codes = [rng.randrange(4) for _ in range(12)]
+        res, residues = tx.edge_prb_res(codes, shift, floors, rng)
+        totals = correlator.accumulators(res, codes)
+        placed = [totals[shift][0], totals[shift][1], totals[shift + 6][0], totals[shift + 6][1]]
+        energies = correlator.energies(res, codes)
+        ok = (placed == [64 * f + r for f, r in zip(floors, residues)]
+              and energies[shift] == energies[shift + 6] == 150 ** 2 + 90 ** 2
+              and all(-32768 <= v <= 32767 for y in res for v in y))
+        tally.check("edge PRB shifts %d and %d" % (shift, shift + 6), ok, "residues %s" % residues)
+
     # Invert the rate matching
     for payload_size in (16, 64, 100, 133, 134, 140):
         bits = [rng.randrange(2) for _ in range(512)]

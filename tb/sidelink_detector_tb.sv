@@ -98,6 +98,10 @@ module sidelink_detector_tb;
   int ready_low_percent = 0;
   bit background_enable = 0;
 
+  // With test_mode high the reset synchronizers are bypassed, so the first transfer after
+  // either reset moves from edge E3 to edge E1.
+  int first_edge = 3;
+
   // count errors and cycles
   int errors = 0;
   longint cycle = 0;
@@ -488,17 +492,17 @@ module sidelink_detector_tb;
         core_edges_after_release++;
 
       // check the first accepting edge after the reset
-      if (core_checks && core_edges_after_release <= 2 && s_axis_re_tready)
+      if (core_checks && core_edges_after_release < first_edge && s_axis_re_tready)
         error($sformatf("s_axis_re_tready high at edge E%0d after the core reset", core_edges_after_release));
-      if (core_checks && core_edges_after_release == 3) begin
+      if (core_checks && core_edges_after_release == first_edge) begin
         if (!s_axis_re_tvalid)
-          error("bench offers no word at edge E3 after the core reset");
+          error($sformatf("bench offers no word at edge E%0d after the core reset", first_edge));
         else if (!s_axis_re_tready)
-          error("word offered at edge E3 after the core reset is not accepted");
+          error($sformatf("word offered at edge E%0d after the core reset is not accepted", first_edge));
       end
 
       // check the RE stream rules
-      if (core_checks && core_edges_after_release >= 3) begin
+      if (core_checks && core_edges_after_release >= first_edge) begin
         if (flushing && !s_axis_re_tready)
           error("s_axis_re_tready low while the ingress flushes after a core reset");
         if (in_slot && !s_axis_re_tready)
@@ -633,7 +637,7 @@ module sidelink_detector_tb;
       history_strobe[1] = history_strobe[0];
       history_data[1] = history_data[0];
       history_meta[1] = history_meta[0];
-      history_valid[0] = ring_edges_after_release >= 3;
+      history_valid[0] = ring_edges_after_release >= first_edge;
       history_strobe[0] = ring_in_strobe;
       history_data[0] = ring_in_data;
       history_meta[0] = ring_in_meta;
@@ -840,6 +844,11 @@ module sidelink_detector_tb;
     @(posedge clk);
     #(core_period * 0.1);
     rst_n = 1'b1;
+    if (first_edge == 1) begin
+      #(core_period * 0.05);
+      if (!s_axis_re_tready)
+        error("s_axis_re_tready does not rise with rst_n while test_mode is high");
+    end
     repeat (3)
       @(posedge clk);
   endtask
@@ -862,6 +871,40 @@ module sidelink_detector_tb;
     ring_in_strobe = 1'b0;
     ring_rst_n = 1'b1;
     @(posedge ring_clk);
+  endtask
+
+  // Release the ring reset with a read whose header is on ring_in_data at the first edge
+  // that accepts, E3, or E1 with test_mode high.
+  task automatic release_ring_reset_reading(input logic [9:0] address, input logic [15:0] expect_value);
+    int tag;
+    ring_meta_t meta;
+    logic [1:0] kind;
+    logic [15:0] value;
+    if (first_edge != 1) begin
+      release_ring_reset();
+      ring_read_expect(address, KIND_RESPONSE, expect_value, 16'hFFFF);
+      return;
+    end
+    acquire_ring();
+    ring_tag = (ring_tag + 1) % 65536;
+    tag = ring_tag;
+    meta.respond = 1'b1;
+    meta.data_word = 1'b0;
+    meta.kind = KIND_RESPONSE;
+    meta.value = expect_value;
+    meta.mask = 16'hFFFF;
+    meta.tag = 16'(tag);
+    @(posedge ring_clk);
+    #0.3;
+    ring_rst_n = 1'b1;
+    ring_in_strobe = 1'b1;
+    ring_in_data = header_of(KIND_READ, ring_node_id, address);
+    ring_in_meta = meta;
+    meta.data_word = 1'b1;
+    ring_word(1'b1, 16'($urandom), meta);
+    ring_idle();
+    release_ring();
+    wait_response(tag, kind, value);
   endtask
 
   // queue the flush word that a core reset needs before the first slot
@@ -933,6 +976,13 @@ module sidelink_detector_tb;
   endtask
 
   task automatic wait_records_done(input longint limit);
+    wait_beats_done(limit);
+    // wait, so that any further beat is seen as unexpected
+    repeat (300)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_beats_done(input longint limit);
     longint start;
     start = cycle;
     while (psfch_beats.size() > 0 || sci_beats.size() > 0 || record_stream != 0) begin
@@ -951,9 +1001,6 @@ module sidelink_detector_tb;
         finish_fail();
       end
     end
-    // wait, so that any further beat is seen as unexpected
-    repeat (300)
-      @(posedge clk);
   endtask
 
   // compare the status counters with what the bench has seen
@@ -978,8 +1025,7 @@ module sidelink_detector_tb;
       @(posedge clk);
     core_checks = 1;
     ring_checks = 1;
-    release_ring_reset();
-    ring_read_expect(ADDRESS_ID, KIND_RESPONSE, ID_VALUE, 16'hFFFF);
+    release_ring_reset_reading(ADDRESS_ID, ID_VALUE);
     if (hold_core)
       return;
     push_flush_word();
@@ -1187,6 +1233,111 @@ module sidelink_detector_tb;
     wait_status_clear(16'h0001, 40, "commit after a core reset not applied at once");
     commit_maybe_open = 0;
     play(boundary + 2, item_count - 1);
+    wait_records_done(60000);
+    check_counters();
+  endtask
+
+  // Cut points of the busy_reset segments: the SCI record of the cut slot that starts the
+  // count (0 for its tlast), then the core cycles until rst_n falls. The first four fall
+  // while the lanes correlate, the others while the decoder decodes.
+  localparam int CUTS = 11;
+  int cut_record [CUTS] = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 2};
+  int cut_delay [CUTS] = '{2, 60, 190, 350, 700, 5, 150, 450, 800, 1150, 300};
+
+  // Core resets while the lanes correlate and while the decoder decodes
+  task automatic test_busy_reset();
+    int item;
+    int segment;
+    int first_candidate;
+    longint start;
+    load_case("busy_reset");
+    power_up(0);
+    item = 0;
+    segment = 0;
+    forever begin
+      if (item + 2 >= item_count || item_kind[item] != ITEM_GROUP || item_kind[item + 1] != ITEM_SLOT
+          || item_kind[item + 2] != ITEM_SLOT) begin
+        error("busy_reset vectors: expected a configuration and two slots in every segment");
+        finish_fail();
+      end
+
+      // play the slot that follows the reset to its last record
+      $display("segment %0d", segment);
+      play_group(item);
+      push_slot(item + 1);
+      wait_words_done(200000);
+      wait_beats_done(60000);
+
+      // play the second slot, which the last segment lets finish
+      first_candidate = candidate_count;
+      push_slot(item + 2);
+      wait_words_done(200000);
+      if (item + 3 >= item_count)
+        break;
+      if (item_kind[item + 3] != ITEM_BOUNDARY || segment >= CUTS) begin
+        error("busy_reset vectors: segments and cut points disagree");
+        finish_fail();
+      end
+
+      // cut it with a core reset
+      start = cycle;
+      while (candidate_count < first_candidate + cut_record[segment]) begin
+        @(negedge clk);
+        if (cycle - start > 20000) begin
+          error($sformatf("segment %0d: SCI record %0d of the slot to cut never came", segment, cut_record[segment]));
+          finish_fail();
+        end
+      end
+      repeat (cut_delay[segment])
+        @(posedge clk);
+      $display("segment %0d: core reset %0d cycles after %s", segment, cut_delay[segment],
+               cut_record[segment] == 0 ? "the tlast" : $sformatf("SCI record %0d", cut_record[segment]));
+      assert_core_reset();
+      push_flush_word();
+      repeat (2)
+        @(posedge clk);
+      release_core_reset();
+      wait_words_done(1000);
+      item += 4;
+      segment++;
+    end
+    if (segment != CUTS)
+      error($sformatf("busy_reset vectors: %0d segments cut, %0d cut points", segment, CUTS));
+    wait_records_done(60000);
+    check_counters();
+  endtask
+
+  // Both resets with test_mode high, each followed by a transfer at edge E1
+  task automatic test_test_mode();
+    load_case("smallest");
+    power_up(0);
+    play(0, item_count - 1);
+    wait_records_done(60000);
+    check_counters();
+
+    $display("core reset with test_mode high");
+    assert_core_reset();
+    repeat (3)
+      @(posedge clk);
+    push_flush_word();
+    release_core_reset();
+    wait_words_done(100);
+    wait_status(16'h0004, 16'h0004, 40, "STATUS does not show the core out of reset");
+    ring_read_expect(ADDRESS_SNAP_SLOTS, KIND_ERROR, 16'h0000, 16'h0000);
+
+    $display("ring reset with test_mode high");
+    acquire_ring();
+    @(posedge ring_clk);
+    assert_ring_reset();
+    repeat (2)
+      @(posedge ring_clk);
+    release_ring();
+    release_ring_reset_reading(ADDRESS_ID, ID_VALUE);
+    ring_read_expect(ADDRESS_PAYLOAD, KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0004, 16'h0007);
+
+    $display("case played again after both resets");
+    play(0, item_count - 1);
     wait_records_done(60000);
     check_counters();
   endtask
@@ -1491,6 +1642,16 @@ module sidelink_detector_tb;
         timeout_cycles = 80000;
         ring_node_id = 4'hA;
       end
+      "busy_reset": begin
+        timeout_cycles = 300000;
+        ring_node_id = 4'h6;
+      end
+      "test_mode": begin
+        timeout_cycles = 150000;
+        ring_node_id = 4'h1;
+        test_mode = 1'b1;
+        first_edge = 1;
+      end
       default: begin
         error({"unknown test ", test_name});
         finish_fail();
@@ -1506,6 +1667,8 @@ module sidelink_detector_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "registers": test_registers();
+      "busy_reset": test_busy_reset();
+      "test_mode": test_test_mode();
       "backpressure": test_case(case_name);
       default: test_case(test_name);
     endcase

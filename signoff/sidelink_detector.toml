@@ -29,7 +29,7 @@ sdc = ["constraints/sidelink_detector.sdc"]
 vars = { MODE = "shift" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched after placement, and scan_en and test_mode are held low in functional mode"
+reason = "scan flops are swapped and stitched after placement, and scan_en is held low in functional mode"

@@ -238,6 +238,57 @@ Units
      - two unreset flop stages, 272 bits
      -
 
+Size
+~~~~
+
+The plan sized the block at about 49,000 synthesized cells with four lanes. The first
+synthesis of the whole RTL came to about 102,700 cells at four lanes, and the flow's
+synthesis (run s1 in runs/) to 95,209 cells at two lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Synthesized cells (s1)
+   * - list decoder
+     - 16,000
+     - 39,641
+   * - correlator lanes (2)
+     - 9,000
+     - 27,291
+   * - decision and candidate unit
+     - 5,000
+     - 9,683
+   * - ring node and registers
+     - 4,000
+     - 6,908
+   * - core configuration and status
+     - (not planned)
+     - 5,915
+   * - de-rate-matcher
+     - 2,500
+     - 1,819
+   * - symbol store
+     - 500
+     - 1,427
+   * - pass-through
+     - 600
+     - 1,088
+   * - result egress
+     - 1,000
+     - 761
+   * - RE ingress
+     - 1,500
+     - 634
+
+The list decoder copies about 1,200 bits of per-path state on cloning, and each such bit costs
+a flop and a 4:1 select. A lane's despreading, twiddle products, class sums and two squarers
+come to about 13,500 cells. The shadow configuration (935 flops) was not in the plan. No
+setting of ``NUM_LANES`` from 2 to 8 comes within 10% of 50,000 cells, so ``NUM_LANES`` is 2,
+the nearest, and the planned size of the block is corrected to about 95,000 synthesized cells.
+Two lanes still correlate the 80 PRB-antennas of a slot in about 480 cycles.
+
 Store layout
 ~~~~~~~~~~~~
 

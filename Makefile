@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/sidelink_detector.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases selftest bench mutants early ci signoff clean
+.PHONY: all cases cases-check selftest unit bench mutants early ci signoff clean
 
 all: bench
 
@@ -15,6 +15,14 @@ cases:
 selftest:
 	python3 model/selftest.py
 
+# Regenerate the vectors and stop if they differ from the committed ones
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
+# unit benches
+unit:
+	scripts/run_unit_benches.sh
+
 # testbench and mutants on the RTL
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -23,6 +31,15 @@ mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mutants
 
 -include flow/flow.mk
+
+# constraints and taps on the placed database
+EARLY_ODB = build/flow/results/asap7/sidelink_detector/base/3_3_place_gp.odb
+
+early: global_place
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_ODB)
+
+# continuous integration
+ci: selftest cases-check mutants flow-ci early
 
 clean:
 	rm -rf build/signoff build/flow

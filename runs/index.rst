@@ -1,0 +1,44 @@
+Runs
+====
+
+Each run below was made from the commit it names, with the flow in ``flow/`` and the
+constraints in ``constraints/``, at eight threads or fewer. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, the specification's uncertainty and scan flops in, from the
+flow's placement estimate of the parasitics. Cell counts leave out tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - s1
+     - 8b32588
+     - synthesis
+     - 95,209
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,938
+     - `s1 <s1_first_synthesis.rst>`_
+   * - p1
+     - 8b32588
+     - detailed placement
+     - 99,341
+     - -311
+     - -119.3
+     - 52 endpoints
+     - 1.2% of tiles at global placement
+     - 
+     - 17,496
+     - `p1 <p1_first_placement.rst>`_

@@ -128,12 +128,12 @@ Ports
    * - ``scan_in``
      - 16
      - in
-     - ``clk``
+     - ``clk``, bit 15 ``ring_clk``
      - Scan chain inputs. Chains 0 to 14 are in the core domain, chain 15 in the ring domain.
    * - ``scan_out``
      - 16
      - out
-     - ``clk``
+     - ``clk``, bit 15 ``ring_clk``
      - Scan chain outputs. Tied low in the RTL. The chains are stitched after placement.
    * - ``scan_en``
      - 1

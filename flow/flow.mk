@@ -1,0 +1,114 @@
+# Sidelink detector flow rules
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_ORFS ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 8
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/sidelink_detector/base
+
+# Keep the platform's exclusions but the scan flops, and add DFFHQx4, which has no scan twin
+# The scan flops stay free so that repair can size them and swap their threshold voltage. The
+# platform overwrites DONT_USE_CELLS, so it goes on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+FLOW_MAKE = $(MAKE) --no-print-directory --file=$(FLOW_ORFS)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Inputs of each stage
+FLOW_RTL = $(or $(VERILOG_FILES),$(wildcard $(FLOW_ROOT)/rtl/*.sv))
+FLOW_COMMON = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/sidelink_detector.sdc
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+FLOW_INPUTS_synth = $(FLOW_RTL)
+FLOW_INPUTS_floorplan = $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/scan_swap.tcl \
+  $(FLOW_SCRIPTS)/macro_place.tcl $(FLOW_SCRIPTS)/passthrough.tcl $(FLOW_SCRIPTS)/pdn.tcl
+FLOW_INPUTS_global_place = $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/pin_place.tcl \
+  $(FLOW_SCRIPTS)/passthrough_fence.tcl
+FLOW_INPUTS_place =
+FLOW_INPUTS_cts = $(FLOW_SCRIPTS)/cts_repair.tcl
+FLOW_INPUTS_route =
+FLOW_INPUTS_final = $(FLOW_SCRIPTS)/upper_metal_rc.tcl
+
+# ORFS steps of each stage
+FLOW_STEPS_synth = do-yosys-canonicalize do-yosys do-1_synth
+FLOW_STEPS_floorplan = do-floorplan
+FLOW_STEPS_global_place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+FLOW_STEPS_place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+FLOW_STEPS_cts = do-cts
+FLOW_STEPS_route = do-route
+FLOW_STEPS_final = do-finish do-gds
+
+# Stage order
+FLOW_PREVIOUS_floorplan = synth
+FLOW_PREVIOUS_global_place = floorplan
+FLOW_PREVIOUS_place = global_place
+FLOW_PREVIOUS_cts = place
+FLOW_PREVIOUS_route = cts
+FLOW_PREVIOUS_final = route
+
+# Hash a stage's inputs with the previous stage's hash
+# The inputs are the files that the stage reads, its steps and the cells that it may not use.
+# The hash file is rewritten only when its content changes, so a stage reruns only when an
+# input's content has changed, whatever the file times say.
+define FLOW_STAGE
+$(FLOW_STAMPS)/$(1).hash: FORCE $(if $(FLOW_PREVIOUS_$(1)),$(FLOW_STAMPS)/$(FLOW_PREVIOUS_$(1)).hash)
+	@mkdir -p $(FLOW_STAMPS)
+	@cat $(FLOW_COMMON) $(FLOW_INPUTS_$(1)) \
+	  $(if $(FLOW_PREVIOUS_$(1)),$(FLOW_STAMPS)/$(FLOW_PREVIOUS_$(1)).hash) \
+	  | sha256sum > $$@.new
+	@echo "$(FLOW_DONT_USE) $(FLOW_STEPS_$(1)) $(FLOW_INPUTS_$(1))" | sha256sum >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1): inputs changed"; fi
+
+$(FLOW_STAMPS)/$(1).done: $(FLOW_STAMPS)/$(1).hash \
+  $(if $(FLOW_PREVIOUS_$(1)),$(FLOW_STAMPS)/$(FLOW_PREVIOUS_$(1)).done)
+	@echo "Stage $(1): running $(FLOW_STEPS_$(1))"
+	$(FLOW_MAKE) $(FLOW_STEPS_$(1))
+	@touch $$@
+
+.PHONY: $(1)
+$(1): $(FLOW_STAMPS)/$(1).done
+endef
+
+$(foreach stage,synth floorplan global_place place cts route final,$(eval $(call FLOW_STAGE,$(stage))))
+
+.PHONY: FORCE
+FORCE:
+
+# Check the placed design in CI
+# Global placement, then in each mode the constraints (every query matches, no unconstrained
+# endpoint), the macros' places and the supplies, then the floorplan and scan targets.
+FLOW_CHECK = $(FLOW_MAKE) run FLOW_CHECK_ODB=$(FLOW_CHECK_ODB)
+FLOW_CHECK_ODB ?= 3_3_place_gp.odb
+
+.PHONY: flow-ci
+flow-ci: global_place
+	@for mode in flow func shift; do \
+	  echo "Flow check: mode $$mode on $(FLOW_CHECK_ODB)"; \
+	  $(FLOW_CHECK) RUN_SCRIPT=$(FLOW_SCRIPTS)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
+	    FLOW_CHECK_MODE=$$mode > /dev/null || { grep -E "^(FAIL|Error)" $(FLOW_LOGS)/ci_checks_$$mode.log; exit 1; }; \
+	  grep -E "^(PASS|FAIL|Checks)" $(FLOW_LOGS)/ci_checks_$$mode.log; \
+	done
+	@echo "Flow check: stage logs"
+	@! grep -HE "\[(WARNING|ERROR) (PDN|STA|ODB)-[0-9]+\].*(not found|unconnected|floating)" \
+	  $(FLOW_LOGS)/2_*.log $(FLOW_LOGS)/3_*.log | grep -v "STA-1111"
+	@echo "Flow check: floorplan and scan"
+	@$(FLOW_CHECK) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan > /dev/null || { grep -E "^(FAIL|Error)" $(FLOW_LOGS)/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL|Floorplan)" $(FLOW_LOGS)/check_floorplan.log
+
+# Check the floorplan and scan targets on the legal placement
+.PHONY: flow-check
+flow-check: FLOW_CHECK_ODB = 3_place.odb
+flow-check: place
+	@$(FLOW_CHECK) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan > /dev/null || { grep -E "^(FAIL|Error)" $(FLOW_LOGS)/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL|Floorplan)" $(FLOW_LOGS)/check_floorplan.log
+
+# Save a picture of the placed layout
+.PHONY: flow-picture
+flow-picture: FLOW_CHECK_ODB = 3_place.odb
+flow-picture: place
+	QT_QPA_PLATFORM=offscreen $(FLOW_CHECK) \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture \
+	  FLOW_PICTURE=$(FLOW_WORK)/sidelink_detector_place.png

@@ -1,0 +1,6 @@
+# Resistance of the power-only layers
+
+# Give M8 and M9 the extraction rules' sheet resistance
+# The platform leaves them without resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -105,10 +105,10 @@ flow-check: place
 	  RUN_LOG_NAME_STEM=check_floorplan > /dev/null || { grep -E "^(FAIL|Error)" $(FLOW_LOGS)/check_floorplan.log; exit 1; }
 	@grep -E "^(PASS|FAIL|Floorplan)" $(FLOW_LOGS)/check_floorplan.log
 
-# Save a picture of the placed layout
+# Save the picture of the placed layout that the README shows
 .PHONY: flow-picture
 flow-picture: FLOW_CHECK_ODB = 3_place.odb
 flow-picture: place
 	QT_QPA_PLATFORM=offscreen $(FLOW_CHECK) \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture \
-	  FLOW_PICTURE=$(FLOW_WORK)/sidelink_detector_place.png
+	  FLOW_PICTURE=$(FLOW_ROOT)/doc/layout_placed.jpg

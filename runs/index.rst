@@ -42,3 +42,14 @@ flow's placement estimate of the parasitics. Cell counts leave out tap cells.
      - 
      - 17,496
      - `p1 <p1_first_placement.rst>`_
+   * - p2
+     - fe1099c
+     - detailed placement
+     - 99,476
+     - -314.6
+     - -136.3
+     - -7.9 at FF (ideal clocks)
+     - 
+     - 
+     - 13,045
+     - `p2 <p2_clean_placement.rst>`_

@@ -55,6 +55,7 @@ module list_decoder
   logic issue_first_step;
   logic issue_step_32;
   logic issue_step_16;
+  logic issue_step_16_upper;
   logic issue_group_start;
   logic [5:0] issue_level_32_address;
   logic [7:0] issue_info_count;
@@ -80,6 +81,7 @@ module list_decoder
   logic data_first_step;
   logic data_step_32;
   logic data_step_16;
+  logic data_step_16_upper;
   logic data_group_start;
   logic [5:0] data_level_32_address;
   logic [7:0] data_info_count;
@@ -109,7 +111,6 @@ module list_decoder
   logic [7:0] info_count;
   logic select_step;
   logic frozen_bit;
-  logic info_first;
   logic info_metric;
   logic info_choose;
   logic info_update;
@@ -125,12 +126,15 @@ module list_decoder
   logic word_step;
   logic chunk_step;
   logic step_16_lower;
+  logic node_write;
+  logic chunk_16_step;
   logic frozen_first;
   logic half_update;
   logic group_update;
-  logic half_select;
-  logic level_4_g;
   logic odd_next;
+  logic value_sum_load;
+  logic value_f_load;
+  logic value_hold;
   logic [7:0] group_bit_select;
   logic block_start;
 
@@ -140,6 +144,8 @@ module list_decoder
   logic [3:0][63:0] path_word;
   logic [3:0][3:0] parent;
   logic [3:0] bit_value;
+  logic [3:0][3:0] group_parent;
+  logic [3:0] group_bit;
   logic [3:0] active;
   logic [3:0][11:0] metric;
   logic [3:0][7:0] current_value;
@@ -193,6 +199,7 @@ module list_decoder
     .first_step          (issue_first_step),
     .step_32             (issue_step_32),
     .step_16             (issue_step_16),
+    .step_16_upper       (issue_step_16_upper),
     .group_start         (issue_group_start),
     .level_32_address    (issue_level_32_address),
     .info_count          (issue_info_count),
@@ -221,6 +228,7 @@ module list_decoder
       data_macro_step <= 1'b0;
       data_step_32 <= 1'b0;
       data_step_16 <= 1'b0;
+      data_step_16_upper <= 1'b0;
       data_group_start <= 1'b0;
       data_select_step <= 1'b0;
       data_frozen_bit <= 1'b0;
@@ -237,7 +245,6 @@ module list_decoder
       group_start <= 1'b0;
       select_step <= 1'b0;
       frozen_bit <= 1'b0;
-      info_first <= 1'b0;
       info_metric <= 1'b0;
       info_choose <= 1'b0;
       info_update <= 1'b0;
@@ -249,6 +256,7 @@ module list_decoder
       data_macro_step <= issue_macro_step;
       data_step_32 <= issue_step_32;
       data_step_16 <= issue_step_16;
+      data_step_16_upper <= issue_step_16_upper;
       data_group_start <= issue_group_start;
       data_select_step <= issue_select_step;
       data_frozen_bit <= issue_frozen_bit;
@@ -265,7 +273,6 @@ module list_decoder
       group_start <= data_group_start;
       select_step <= data_select_step;
       frozen_bit <= data_frozen_bit;
-      info_first <= data_info_first;
       info_metric <= data_info_metric;
       info_choose <= data_info_choose;
       info_update <= data_info_update;
@@ -300,13 +307,16 @@ module list_decoder
     channel_step <= data_macro_step && data_level == 2'd0;
     word_step <= data_macro_step && data_level != 2'd0;
     chunk_step <= data_macro_step && data_level == 2'd3;
-    step_16_lower <= data_step_16 && !data_group_start;
+    step_16_lower <= data_step_16 && !data_step_16_upper;
+    chunk_16_step <= data_step_32 || data_step_16_upper;
+    node_write <= !data_partial_write && !data_step_32;
     frozen_first <= data_frozen_bit && data_position[2:0] == 3'd0;
     half_update <= (data_frozen_bit || data_info_update) && data_position[2:0] == 3'd3;
     group_update <= (data_frozen_bit || data_info_update) && data_position[3:0] == 4'd7;
-    half_select <= data_position[2:0] == 3'd3;
-    level_4_g <= data_position[1:0] == 2'd1 || data_position[1:0] == 2'd2;
     odd_next <= !data_position[0];
+    value_sum_load <= data_frozen_bit && !data_position[0];
+    value_f_load <= (data_frozen_bit && data_position[0]) || data_info_first;
+    value_hold <= !data_frozen_bit && !data_info_first && !data_info_update;
     group_bit_select <= 8'(1 << data_position[2:0]);
     block_start <= data_macro_step && data_level == 2'd3 && data_first_step && data_position[5] == 1'b0;
   end
@@ -395,22 +405,25 @@ module list_decoder
     .chunk_step       (chunk_step),
     .word             (word[3:0]),
     .g_step           (g_step),
-    .step_32          (step_32),
+    .chunk_16_step    (chunk_16_step),
     .step_16          (step_16),
     .step_16_lower    (step_16_lower),
     .group_start      (group_start),
     .select_step      (select_step),
-    .frozen_bit       (frozen_bit),
     .frozen_first     (frozen_first),
-    .info_first       (info_first),
     .info_metric      (info_metric),
     .info_choose      (info_choose),
     .info_update      (info_update),
     .half_update      (half_update),
     .group_update     (group_update),
-    .half_select      (half_select),
-    .level_4_g        (level_4_g),
+    .next_half        (data_position[2:0] == 3'd3),
+    .next_choose_odd  (data_info_choose && data_position[0]),
+    .next_level_4_g   (data_position[1:0] == 2'd1 || data_position[1:0] == 2'd2),
+    .next_upper_half  (data_position[2]),
     .odd_next         (odd_next),
+    .value_sum_load   (value_sum_load),
+    .value_f_load     (value_f_load),
+    .value_hold       (value_hold),
     .group_bit_select (group_bit_select),
     .partial_step     (partial_step),
     .block_start      (block_start),
@@ -419,6 +432,8 @@ module list_decoder
     .path_word        (path_word),
     .copy_select      (parent),
     .bit_value        (bit_value),
+    .group_parent     (group_parent),
+    .group_bit        (group_bit),
     .current_value    (current_value),
     .frozen_value     (frozen_value),
     .node_output      (node_output),
@@ -439,6 +454,8 @@ module list_decoder
     .parent        (parent),
     .chosen_parent (chosen_parent),
     .bit_value     (bit_value),
+    .group_parent  (group_parent),
+    .group_bit     (group_bit),
     .active        (active),
     .metric        (metric)
   );
@@ -485,11 +502,9 @@ module list_decoder
     if (partial_write) begin
       write_address <= {4'b1111, partial_write_index};
       write_mask <= '1;
-      write_data <= partial_sum;
     end else if (step_32) begin
       write_address <= level_32_address;
       write_mask <= '1;
-      write_data <= level_32_word;
     end else begin
       case (level)
         2'd0: begin
@@ -505,9 +520,15 @@ module list_decoder
           write_mask <= word[3] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
         end
       endcase
-      for (int p = 0; p < 4; p++)
-        write_data[p] <= {node_output[p], node_output[p]};
     end
+  end
+
+  // Select the write data with one-hot registered selects, the node units being late
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++)
+      write_data[p] <= ({64{partial_write}} & partial_sum[p])
+                     | ({64{step_32}} & level_32_word[p])
+                     | ({64{node_write}} & {node_output[p], node_output[p]});
   end
 
   // Check the CRC of every path, then report the passing path of least metric

@@ -32,21 +32,24 @@ module list_decoder_crossbar (
   logic [3:0][2:0][1:0] next_partial_owner;
   logic [3:0][2:0][1:0] next_payload_owner;
   logic [3:0][1:0] word_owner;
-  logic [3:0][1:0] parent_owner;
   logic [3:0][63:0] data_register;
-  logic [3:0][1:0] select;
+  logic [3:0][3:0] select;
+  logic [3:0][3:0] owner_select;
+  logic [3:0][3:0] parent_select;
 
   // Owner of the payload word that is read, seen from each path and from each path's parent
   for (genvar q = 0; q < 4; q++) begin : owner
     assign word_owner[q] = payload_owner[q][read_payload_index];
+    assign owner_select[q] = 4'(1 << word_owner[q]);
   end
 
   for (genvar p = 0; p < 4; p++) begin : path
 
+    // Decode the owners before the parent is known, because the choice of parent comes late
     always_comb begin
-      parent_owner[p] = '0;
+      parent_select[p] = '0;
       for (int q = 0; q < 4; q++)
-        parent_owner[p] |= {2{read_payload_parent[p][q]}} & word_owner[q];
+        parent_select[p] |= {4{read_payload_parent[p][q]}} & owner_select[q];
     end
 
     // Copy the parent's row on cloning, own a level once it is written
@@ -87,19 +90,19 @@ module list_decoder_crossbar (
     // comes from the macro of the parent, the result from that of the reported path
     always_ff @(posedge clk) begin
       if (read_payload)
-        select[p] <= parent_owner[p];
+        select[p] <= parent_select[p];
       else if (read_result)
-        select[p] <= word_owner[read_result_path];
+        select[p] <= owner_select[read_result_path];
       else if (read_partial)
-        select[p] <= next_partial_owner[p][read_partial_index];
+        select[p] <= 4'(1 << next_partial_owner[p][read_partial_index]);
       else if (read_level)
-        select[p] <= next_level_owner[p][read_level_index];
+        select[p] <= 4'(1 << next_level_owner[p][read_level_index]);
     end
 
     always_comb begin
       path_word[p] = '0;
       for (int m = 0; m < 4; m++)
-        path_word[p] |= {64{select[p] == 2'(m)}} & data_register[m];
+        path_word[p] |= {64{select[p][m]}} & data_register[m];
     end
   end
 

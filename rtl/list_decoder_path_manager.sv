@@ -13,6 +13,8 @@ module list_decoder_path_manager (
   output logic [3:0][3:0]  parent,
   output logic [3:0][3:0]  chosen_parent,
   output logic [3:0]       bit_value,
+  output logic [3:0][3:0]  group_parent,
+  output logic [3:0]       group_bit,
   output logic [3:0]       active,
   output logic [3:0][11:0] metric
 );
@@ -145,6 +147,17 @@ module list_decoder_path_manager (
     end
     if (info_choose)
       next_active <= chosen_active;
+  end
+
+  // Keep a second copy of the choice for the start of a right group of 16
+  // That path runs through a node unit after the copy, so it gets flops of its own, with keep
+  // against merging, instead of the end of the tree that fans the choice out to all the state.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      group_parent[p] <= info_choose ? chosen_parent[p] : 4'(1 << p);
+      group_bit[p] <= info_choose && chosen_bit[p];
+    end
   end
 
   // Update the metrics, adding each frozen bit's penalty a cycle late

@@ -17,6 +17,7 @@ module list_decoder_sequencer (
   output logic        first_step,
   output logic        step_32,
   output logic        step_16,
+  output logic        step_16_upper,
   output logic        group_start,
   output logic [5:0]  level_32_address,
   output logic [7:0]  info_count,
@@ -150,6 +151,7 @@ module list_decoder_sequencer (
     level_32_address = level_32_base | {4'd0, state == SELECT ? select_word : level_32_index};
     step_32 = 1'b0;
     step_16 = 1'b0;
+    step_16_upper = 1'b0;
     group_start = 1'b0;
     if (macro_step && level == 2'd3) begin
       step_32 = count == 6'd2 || count == 6'd4 || count == 6'd6;
@@ -157,9 +159,12 @@ module list_decoder_sequencer (
     end else if (state == SELECT) begin
       step_16 = count == 6'd2;
     end else if (state == DRAIN) begin
+      // Split the node of 8 a cycle after the last node-16 step, from registers, because the
+      // node-16 unit and the node-8 unit in series do not fit one cycle.
       step_32 = count == 6'd0;
       step_16 = count == 6'd1;
-      group_start = count == 6'd1;
+      step_16_upper = count == 6'd1;
+      group_start = count == 6'd2;
     end
   end
 
@@ -258,7 +263,7 @@ module list_decoder_sequencer (
         if (count == 6'd3)
           next_state = DRAIN;
       DRAIN:
-        if (count == 6'd0)
+        if (count != 6'd2)
           next_state = DRAIN;
         else if (frozen_word[node_position[5:0]])
           next_state = FROZEN;

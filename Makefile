@@ -41,5 +41,9 @@ early: global_place
 # continuous integration
 ci: selftest cases-check mutants flow-ci early
 
+# the whole flow to GDS and the whole sign-off
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
 clean:
 	rm -rf build/signoff build/flow

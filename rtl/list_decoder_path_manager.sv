@@ -149,8 +149,8 @@ module list_decoder_path_manager (
       next_active <= chosen_active;
   end
 
-  // Keep a second copy of the choice for the start of a right group of 16
-  // That path runs through a node unit after the copy, so it gets flops of its own, with keep
+  // Keep a second copy of the choice for the node-16 sums and the start of a right group of 16
+  // That copy feeds a node unit in the same cycle, so it gets flops of its own, with keep
   // against merging, instead of the end of the tree that fans the choice out to all the state.
   (* keep *)
   always_ff @(posedge clk) begin

@@ -354,15 +354,15 @@ because the kit's regfile models do not.
 Throughput
 ~~~~~~~~~~
 
-The list decoder takes about 1,350 cycles for a candidate at A = 64 (K = 88): 512 cycles
+The list decoder was planned at about 1,350 cycles for a candidate at A = 64 (K = 88): 512 cycles
 for node sizes 512 to 64 at four outputs a cycle, about 100 for node sizes 32 and 16 in
 registers, 424 frozen bits at one cycle and 88 information bits at three, and about 50 of
 start-up. A slot that arrives alone needs about 300 cycles of energy measurement, 150 for
 the first de-rate-matching and five candidates, about 7,200 cycles in all. Back-to-back slots
 are the worst case. The next slot streams in (930 cycles) while the last candidate of the
 current one is decoded, and its own five candidates end 6T after that candidate started, so
-its latency is 6T - 930: 7,170 cycles at T = 1,350 and 8,080 at T = 1,500 (A = 140), within
-the MAC's 9,000. The supported payload range is A = 16 to 140, which includes shortened
+its latency is 6T - 930: 7,170 cycles at T = 1,350 and 8,196 at T = 1,521 (A = 140), within
+the MAC's 9,000. The testbench measures 7,277 cycles at A = 64 and 8,231 at A = 140. The supported payload range is A = 16 to 140, which includes shortened
 candidates (K/E above 7/16 from A = 134).
 
 List decoder
@@ -386,7 +386,9 @@ The path-management loop takes three cycles per information bit: the metrics of 
 candidates (12-bit, saturating), the choice of four and the path slots, then the copy of the
 per-path state. Meanwhile the next bit's LLR is computed for both values of the current bit in
 every path, and the copy cycle only selects. A frozen bit takes one cycle. An information bit
-that opens a group of eight takes one more cycle for the node-8 values. A half is released
+that opens a group of eight takes one more cycle for the node-8 values, and the node-8 split of
+each group of 16 takes its own cycle after the last node-16 step, so that no two
+node-function units work in series in one cycle. A half is released
 after the last read of its frozen set, so the next candidate can be de-rate-matched into it
 while the current one finishes.
 
@@ -394,17 +396,17 @@ while the current one finishes.
    :header-rows: 1
 
    * - A
-     - Cycles per candidate (unit bench)
+     - Cycles per candidate (list decoder unit bench, +sustained, commit f4e5556)
    * - 16
-     - 1,233
+     - 1,265
    * - 64
-     - 1,332
+     - 1,364
    * - 100
-     - 1,406
+     - 1,438
    * - 134
-     - 1,476
+     - 1,508
    * - 140
-     - 1,489
+     - 1,521
 
 Clocks, resets and crossings
 ----------------------------

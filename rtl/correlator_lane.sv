@@ -121,6 +121,7 @@ module correlator_lane (
   logic [1:0]                     hold_count_imag [3][4];
   logic [3:0]                     unload_remaining;
   logic [3:0]                     unload_position;
+  logic [3:0]                     unload_position_next;
   logic [2:0]                     unload_group;
   logic [1:0]                     unload_quarter;
   logic [6:0]                     unload_tag;
@@ -525,24 +526,32 @@ module correlator_lane (
   end
 
   // Unload the shifts in the order 0, 6, 1, 7 and so on, so that the shifts of a pair (m, m + 6) are adjacent
+  always_comb begin
+    if (!rst_n || term_last)
+      unload_position_next = '0;
+    else if (unload_remaining != 4'd0)
+      unload_position_next = unload_position + 4'd1;
+    else
+      unload_position_next = unload_position;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       unload_remaining <= '0;
-      unload_position <= '0;
-    end else if (term_last) begin
+    else if (term_last)
       unload_remaining <= 4'd12;
-      unload_position <= '0;
-    end else if (unload_remaining != 4'd0) begin
+    else if (unload_remaining != 4'd0)
       unload_remaining <= unload_remaining - 4'd1;
-      unload_position <= unload_position + 4'd1;
-    end
+    unload_position <= unload_position_next;
   end
 
   // Position q unloads shift m + 3 j with m = (q / 2) mod 3 and j = 2 (q mod 2) + q / 6
-  always_comb begin
+  // Decode the next position into registers, because the group and quarter selects fan out to
+  // every bit of the class sums.
+  always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++)
-      unload_group[m] = (unload_position[3:1] % 3'd3) == 3'(m);
-    unload_quarter = {unload_position[0], unload_position >= 4'd6};
+      unload_group[m] <= (unload_position_next[3:1] % 3'd3) == 3'(m);
+    unload_quarter <= {unload_position_next[0], unload_position_next >= 4'd6};
   end
 
   always_comb begin

@@ -53,3 +53,14 @@ flow's placement estimate of the parasitics. Cell counts leave out tap cells.
      - 
      - 13,045
      - `p2 <p2_clean_placement.rst>`_
+   * - p3
+     - b15f6ad
+     - detailed placement
+     - 92,354
+     - -65.4
+     - -4.95
+     - 74 endpoints (ideal clocks)
+     - 1.6% of tiles at global placement
+     - 
+     - 16,922
+     - `p3 <p3_decoder_paths.rst>`_

@@ -11,7 +11,7 @@ is hardened flat in ASAP7 at 1.0 GHz with ten SRAM macros.
 
 ![Placed layout: the four store banks on the west, the ping-pong pair and the decoder's 2 x 2 LLR macros on the east, pass-through stages at both edges](doc/layout_placed.jpg)
 
-Placed layout of run p2 (no clock tree yet).
+Placed layout of run p3 (no clock tree yet).
 
 ## Targets and results
 
@@ -21,20 +21,24 @@ clock tree, routing and sign-off have not been run. Figures name the run that ga
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -314.6 ps, TNS -136.3 ns after placement (not met) | p2 |
-| Ring clock | 250 MHz | no violating ring path | p2 |
-| Candidate throughput at A = 64 | at most 1,400 cycles | 1,337 cycles | `signoff` bench |
-| Slot latency, back-to-back slots | at most 9,000 cycles | 7,085 (A = 64), 8,039 (A = 140) | `signoff` bench |
-| Size | about 50,000 placed cells | 99,476 placed, 95,199 synthesized (planned size corrected) | p2 |
-| Outline | 1.6:1, 53% at start | 232.848 x 145.530 um, 52.9% | p2 |
+| Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -65.4 ps, TNS -4.95 ns after placement, all in the list decoder (not met) | p3 |
+| Ring clock | 250 MHz | no violating ring path | p3 |
+| Candidate throughput at A = 64 | at most 1,400 cycles | 1,369 cycles | `signoff` bench |
+| Slot latency, back-to-back slots | at most 9,000 cycles | 7,277 (A = 64), 8,231 (A = 140) | `signoff` bench |
+| Size | about 50,000 placed cells | 92,354 placed, 92,239 synthesized (planned size corrected in the specification) | p3 |
+| Outline | 1.6:1, 53% at start | 231.120 x 144.450 um, 52% after placement | p3 |
 | Macros | ten, R0 or MY | ten, R0 or MY | CI floorplan check |
 | Scan | 16 chains | 16 chains (15 of 763 to 764 flops on `clk`, 1,075 on `ring_clk`) | CI floorplan check |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `signoff` mutants |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | `signoff` mutants |
 | Hold at SS and FF | met | not run (no clock tree) | |
 | Vt mix after recovery | SLVT at most 28%, RVT at least 35% | not run (recovery follows closure) | |
 | Static IR drop | at most 2% per rail | not run | |
 | Coverage | 90% lines and branches | not run (joins at RTL freeze) | |
 
+The open items stand in signoff/pending. The surviving control mutant (lane 1's
+`energy_valid` stuck at 1 in reset) changes no port in any test that was tried, and is listed
+as a weakness of the testbench. CI takes about 50 minutes on this machine, most of it in
+timing-driven global placement, against an aim of 20.
 
 ## Documents
 

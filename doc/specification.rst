@@ -408,6 +408,123 @@ while the current one finishes.
    * - 140
      - 1,521
 
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 with the long axis east-west. Its area is derived from
+the synthesized netlist in the floorplan step (``flow/scripts/outline.tcl``): the standard-cell
+area, plus the growth of every flop that the scan swap replaces, plus a buffer at every port,
+times a repair growth of 1.04 measured on the first placement, plus the macros, at 53%
+utilization. The core sits 1.08 um (four rows) inside the die. For run p3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - synthesized standard cells
+     - 11,491
+   * - scan growth (DFFHQN to SDFH)
+     - 920
+   * - port buffers
+     - 55
+   * - placed estimate at 1.04 growth
+     - 12,966
+   * - macros
+     - 4,307
+   * - core at 53%
+     - 32,590
+
+This gives a die of 231.12 x 144.45 um. The outline is fixed at RTL freeze.
+
+The regions follow the data flow from west to east. The west strip (8 um) holds the first
+pass-through stage in its lower half, at the height of its pins, and the RE input registers
+above it. The store field holds the four ``fakeram_256x64`` banks in two stacks of two, banks 0
+and 1 mirrored so that their pins face east, banks 2 and 3 facing west, with the store
+controller and ingress in the 20 um channel between them and the ring node in the band south
+of the stacks. The lanes and the decision unit fill the middle. The two ping-pong macros stand
+back to back with the decoder's west column, pins facing west to the de-rate-matcher. The
+decoder's four ``fakeregfile_64x64`` macros form a 2 x 2 array, paths 0 and 1 mirrored to face
+east and paths 2 and 3 facing west, into a central column of about 45 um that holds the
+node-function units, crossbar and path management. The east strip holds the second
+pass-through stage at its pins and the result egress under the north pins.
+
+Every macro is placed R0 or MY and snapped to the M4 pitch, so that its pins stay on
+horizontal M4 tracks. A soft blockage 3 um deep in front of each pin face keeps the placer out
+of the pin channel. The pass-through pins sit on the west and east edges at the same heights,
+and both flop stages are fenced within 10 um of their edges, so the bus crosses the block in
+one cycle between them. The RE input pins are in the upper half of the west edge, the north
+stream on the north edge above the egress, and the ring, test, clock and reset pins on the
+south edge, with ``clk`` at its middle.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - followpin rails
+     - 0.018
+     - row
+   * - M5
+     - straps, and over every macro to reach its M4 supply pins
+     - 0.12
+     - 5.4 (2.16 over macros)
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - mesh, supply only, pins on M9
+     - 1.6
+     - 10.8
+
+The V6, V7 and V8 connections use cut pitches of 0.078, 0.078 and 0.114 um, because the kit's
+deck needs more cut spacing than pdngen's default arrays give. The static drop has not been
+analysed yet. The requirement is 2% per rail with the SRAM power of the requirements, fed at
+16 um pad footprints on a 50 um bump grid (review finding R1).
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget leaves the rest of the cycle, less the setup uncertainty, inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside the block
+     - Placed slack (p2)
+   * - west, RE input
+     - 400 ps
+     - 570 ps
+     - ``s_axis_re_tready`` +137 ps
+   * - pass-through, each side
+     - 450 ps
+     - 520 ps
+     - ``pst_out_data`` +314 ps
+   * - north, result stream
+     - 550 ps
+     - 420 ps
+     - ``m_axis_sl_tvalid`` +120 ps
+   * - south, register ring
+     - 1.6 ns
+     - 2.28 ns
+     - no violating path
+
+The pass-through's two stages sit at opposite edges, so the crossing of about 230 um between
+them takes a whole cycle.
+
 Clocks, resets and crossings
 ----------------------------
 

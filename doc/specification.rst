@@ -396,7 +396,7 @@ while the current one finishes.
    :header-rows: 1
 
    * - A
-     - Cycles per candidate (list decoder unit bench, +sustained, commit f4e5556)
+     - Cycles per candidate (list decoder unit bench, +sustained, commit b15f6ad)
    * - 16
      - 1,265
    * - 64

@@ -5,7 +5,7 @@ The block has four functional interfaces: the RE input stream on the west edge, 
 soft-bit pass-through from west to east, the result stream on the north edge, and the
 register ring on the south edge. This document states what is seen at each of them, fully
 enough to verify the block from its ports. The algorithms that turn REs into decisions and
-SCI payloads are defined in the specification (doc/specification.rst).
+SCI payloads are defined in the sidelink detector specification.
 
 Clocks and resets
 -----------------

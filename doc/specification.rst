@@ -9,8 +9,8 @@ on the north stream to the sidelink MAC. A 272-bit PSSCH soft-bit bus crosses th
 west to east through two flop stages. The block is built in ASAP7 at 1.0 GHz and closed
 flat, as one level named ``sidelink_detector``.
 
-Ports, registers, record formats and reset behaviour are in the interface document
-(doc/interface.rst). This document defines the arithmetic, the units, the memories, the
+Ports, registers, record formats and reset behaviour are in the sidelink detector interface
+document. This document defines the arithmetic, the units, the memories, the
 clocking and the floorplan. The Python reference model (``model/``) implements the arithmetic
 below bit for bit.
 

@@ -174,10 +174,11 @@ left child's partial sum:
 The node's partial sum is ``β[i] = βl[i] xor βr[i]`` and ``β[i+S] = βr[i]``.
 
 A path holds its decisions and a 12-bit path metric, which saturates at 4,095. Decoding
-starts with path 0 alone, metric 0. For each position i from 0 to 511, with λ the LLR of u\
-:sub:`i` in a path and the hard decision h = 1 when λ is negative, else 0:
+starts with path 0 alone, metric 0. For each position i from 0 to 511, with λ the LLR of
+u\ :sub:`i` in a path and the hard decision h = 1 when λ is negative, else 0:
 
-- Frozen position: every path takes u\ :sub:`i` = 0 and adds |λ| to its metric when h = 1.
+- Frozen position: every path takes u\ :sub:`i` = 0 and adds the magnitude of λ to its metric
+  when h = 1.
 - Information position: each active path l offers two candidates c = 2l + b, for b = 0 and 1,
   with metric ``min(PM_l + (b != h ? |λ| : 0), 4095)``. With four candidates or fewer, all
   survive. Otherwise the four of least metric survive, ties to the lower candidate index.

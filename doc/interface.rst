@@ -192,11 +192,20 @@ is short at ``s_axis_re_tlast`` is processed with whatever the store holds in it
 words.
 
 ``s_axis_re_tready`` is high while a slot is received, so the block never back-pressures the
-middle of a slot. After ``s_axis_re_tlast`` it stays low until the store is released, which
-happens when the list decoder starts the slot's last candidate, or, for a slot without
-candidates, when the PSCCH energy pass and the PSFCH correlation are both done (or were not
-configured). The PSFCH work of a slot counts as done once its decisions are held for the
-result stream, so while the MAC back-pressures an earlier PSFCH record the release waits. ``s_axis_re_tready`` is also low while no configuration has been committed since
+middle of a slot. After ``s_axis_re_tlast`` it stays low until the store is released. The store
+is released once all of these hold:
+
+- ``s_axis_re_tlast`` has been accepted,
+- the PSCCH energy pass is done, or the slot has no subchannel configured,
+- the PSFCH correlation and decisions are done, or the slot has no PSFCH PRB configured,
+- the list decoder has started the slot's last candidate, or the slot has no candidate.
+
+The order in which the regions arrive does not matter. When the PSFCH words come last, the
+release waits for the lanes even though the decoder may already be working on the last
+candidate, so a commit never changes the PSFCH configuration under the lanes and the next slot
+never overwrites PSFCH words that are still being read. The PSFCH work of a slot counts as
+done once its decisions are held for the result stream, so while the MAC back-pressures an
+earlier PSFCH record the release waits. ``s_axis_re_tready`` is also low while no configuration has been committed since
 the core reset, and in the cycle in which a commit is applied.
 
 PSSCH soft-bit pass-through
@@ -306,6 +315,13 @@ Frames
 A frame is two ring words on consecutive ``ring_clk`` cycles with the strobe high: a header
 and a data word. Frames may follow each other without a gap. After the strobe has been low,
 the next word with the strobe high is a header.
+
+After a ring reset the node has lost the frame boundary, so it neither answers nor forwards
+any word until it has sampled ``ring_in_strobe`` low. The first word with the strobe high after
+that is a header. A frame that was in progress when the reset ended is therefore dropped
+whole, and the downstream neighbor never receives the tail of a frame as a new header. A
+node upstream that keeps sending frames without a gap must leave one idle cycle after
+resetting a neighbor.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +528,10 @@ Ring reset (``ring_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A ring reset drops frames in flight, drives ``ring_out_strobe`` low in the cycle in which
-``ring_rst_n`` falls, and returns every register to its reset value. The core keeps its shadow
+``ring_rst_n`` falls, and returns every register to its reset value. A frame cut after its
+header reaches the downstream neighbor as a header without a data word, which has no effect.
+After the reset the node waits for a low strobe before it takes or forwards a word (see
+Frames). The core keeps its shadow
 configuration and finishes its work. A commit that is open when the ring reset arrives is
 applied only if the core copies it within the two core cycles that the request takes to cross
 back, and the shadow configuration then holds the committed values in full. Otherwise it is
@@ -535,11 +554,11 @@ the two edges after it.
    * - ``rst_n``
      - ``m_axis_sl_tvalid`` stays low until a record is ready, which needs a commit and a slot.
    * - ``ring_rst_n``
-     - A frame whose header is on ``ring_in_data`` at E3 is accepted and answered.
+     - A frame whose header is on ``ring_in_data`` at E3, with ``ring_in_strobe`` low at E2, is accepted and answered. Words of a frame that started before E3 are dropped.
    * - ``rst_n`` with ``test_mode`` high
      - ``s_axis_re_tready`` rises with ``rst_n``. A word offered with ``s_axis_re_tvalid`` is accepted (and dropped as part of the flush) at E1.
    * - ``ring_rst_n`` with ``test_mode`` high
-     - A frame whose header is on ``ring_in_data`` at E1 is accepted and answered.
+     - A frame whose header is on ``ring_in_data`` at E1, with ``ring_in_strobe`` low at the edge before E1, is accepted and answered.
 
 With ``test_mode`` high the reset synchronizers are bypassed, so each domain leaves its reset
 as soon as its reset pin rises, two edges earlier than in functional mode.

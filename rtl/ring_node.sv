@@ -52,6 +52,21 @@ module ring_node
     .q     (core_running)
   );
 
+  // Find the frame boundary after a reset
+  // The node keeps sampling the strobe in reset, so that a frame whose header comes in the
+  // first cycle after the reset, after an idle cycle, is taken.
+  logic framed;
+  logic word_taken;
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n)
+      framed <= ~ring_in_strobe;
+    else
+      framed <= framed | ~ring_in_strobe;
+  end
+
+  assign word_taken = ring_in_strobe & framed;
+
   // Capture the arriving word and mark headers
   logic arrived_strobe;
   logic arrived_header;
@@ -63,8 +78,8 @@ module ring_node
       arrived_header <= 1'b0;
       arrived_data <= '0;
     end else begin
-      arrived_strobe <= ring_in_strobe;
-      arrived_header <= ring_in_strobe & ~arrived_header;
+      arrived_strobe <= word_taken;
+      arrived_header <= word_taken & ~arrived_header;
       arrived_data <= ring_in_data;
     end
   end
@@ -83,7 +98,7 @@ module ring_node
   logic header_snapshot;
   logic header_snap;
 
-  assign request_here = arrived_header & ~arrived_data[15] & (arrived_data[13:10] == node_id) & ring_in_strobe;
+  assign request_here = arrived_header & ~arrived_data[15] & (arrived_data[13:10] == node_id) & word_taken;
   assign header_write = ~arrived_data[14];
 
   assign header_error = ~header_known

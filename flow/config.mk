@@ -81,6 +81,7 @@ export IO_PLACER_V = M5
 # Clock tree
 # Port budgets follow the built tree, so timing repair runs in the hook once the SDC is read again.
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_CTS_TCL = $(SIDELINK_SCRIPTS)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SIDELINK_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 20

@@ -385,13 +385,22 @@ it.
 
 The path-management loop takes three cycles per information bit: the metrics of the eight
 candidates (12-bit, saturating), the choice of four and the path slots, then the copy of the
-per-path state. Meanwhile the next bit's LLR is computed for both values of the current bit in
-every path, and the copy cycle only selects. A frozen bit takes one cycle. An information bit
-that opens a group of eight takes one more cycle for the node-8 values, and the node-8 split of
-each group of 16 takes its own cycle after the last node-16 step, so that no two
-node-function units work in series in one cycle. A half is released
-after the last read of its frozen set, so the next candidate can be de-rate-matched into it
-while the current one finishes.
+per-path state. Each path keeps the node-2 pair of its current bit, and the bit's LLR is the
+min-sum f of that pair. The metric cycle adds both magnitudes of the pair while it compares them,
+so the LLR is never formed ahead of the adders. An odd bit's LLR is kept in the pair beside 127,
+which f passes through unchanged. While the metrics are added and the survivors chosen, the next
+bit's pair is computed for both values of the current bit in every path, with one node-function
+unit after registers, and the copy cycle only selects. A frozen bit takes one cycle.
+
+The first bit of a group of eight takes its pair from the node of 4 with two min-sum comparisons,
+because that node is split from the node of 8 only in the cycle before. An information bit there
+waits one cycle for the pair to be registered before its three-cycle loop starts. A frozen one takes its penalty from that pair and
+computes the next bit's LLR from it in the same cycle, which is the only place where a node-function
+unit follows another. The node-8 split of each group of 16 takes its own cycle after the last
+node-16 step. The right group of eight is split in the cycle of the left group's last bit by the
+four leaf units of each path, which write no LLR macro, so the units that feed the macros never
+wait for a path's choice. A half is released after the last read of its frozen set, so the next
+candidate can be de-rate-matched into it while the current one finishes.
 
 .. list-table::
    :header-rows: 1

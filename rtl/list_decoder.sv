@@ -111,6 +111,7 @@ module list_decoder
   logic [7:0] info_count;
   logic select_step;
   logic frozen_bit;
+  logic info_first;
   logic info_metric;
   logic info_choose;
   logic info_update;
@@ -129,30 +130,26 @@ module list_decoder
   logic node_write;
   logic chunk_16_step;
   logic frozen_first;
+  logic pair_hold;
   logic half_update;
   logic group_update;
-  logic odd_next;
-  logic value_sum_load;
-  logic value_f_load;
-  logic value_hold;
-  logic [7:0] group_bit_select;
   logic block_start;
+  logic next_frozen_first;
+  logic next_group_update;
+  logic channel_load;
 
-  logic [63:0] channel_word;
   descriptor_t descriptor;
   logic [3:0][63:0] macro_data;
   logic [3:0][63:0] path_word;
   logic [3:0][3:0] parent;
   logic [3:0] bit_value;
-  logic [3:0][3:0] group_parent;
+  logic [3:0][3:0][3:0] group_parent;
   logic [3:0] group_bit;
   logic [3:0] active;
   logic [3:0][11:0] metric;
-  logic [3:0][7:0] current_value;
-  logic [3:0][7:0] frozen_value;
-  logic [3:0][31:0] node_output;
-  logic [3:0][63:0] level_32_word;
-  logic [3:0][63:0] partial_sum;
+  logic [3:0][1:0][7:0] bit_pair;
+  logic [3:0][1:0][7:0] frozen_pair;
+  logic [3:0][63:0] write_word;
   logic [3:0] crc_zero;
   logic [3:0][3:0] chosen_parent;
   logic payload_write;
@@ -245,6 +242,7 @@ module list_decoder
       group_start <= 1'b0;
       select_step <= 1'b0;
       frozen_bit <= 1'b0;
+      info_first <= 1'b0;
       info_metric <= 1'b0;
       info_choose <= 1'b0;
       info_update <= 1'b0;
@@ -273,6 +271,7 @@ module list_decoder
       group_start <= data_group_start;
       select_step <= data_select_step;
       frozen_bit <= data_frozen_bit;
+      info_first <= data_info_first;
       info_metric <= data_info_metric;
       info_choose <= data_info_choose;
       info_update <= data_info_update;
@@ -302,29 +301,27 @@ module list_decoder
     position <= data_position;
   end
 
-  // Decode the selects of the node function units and the folded levels a cycle early
+  // Decode the selects of the node function units and the leaf units a cycle early
+  assign channel_load = data_macro_step && data_level == 2'd0;
+  assign next_frozen_first = data_frozen_bit && data_position[2:0] == 3'd0;
+  assign next_group_update = (data_frozen_bit || data_info_update) && data_position[3:0] == 4'd7;
+
   always_ff @(posedge clk) begin
-    channel_step <= data_macro_step && data_level == 2'd0;
+    channel_step <= channel_load;
     word_step <= data_macro_step && data_level != 2'd0;
     chunk_step <= data_macro_step && data_level == 2'd3;
     step_16_lower <= data_step_16 && !data_step_16_upper;
     chunk_16_step <= data_step_32 || data_step_16_upper;
     node_write <= !data_partial_write && !data_step_32;
-    frozen_first <= data_frozen_bit && data_position[2:0] == 3'd0;
+    frozen_first <= next_frozen_first;
+    pair_hold <= !data_frozen_bit && !data_info_first && !data_info_update;
     half_update <= (data_frozen_bit || data_info_update) && data_position[2:0] == 3'd3;
-    group_update <= (data_frozen_bit || data_info_update) && data_position[3:0] == 4'd7;
-    odd_next <= !data_position[0];
-    value_sum_load <= data_frozen_bit && !data_position[0];
-    value_f_load <= (data_frozen_bit && data_position[0]) || data_info_first;
-    value_hold <= !data_frozen_bit && !data_info_first && !data_info_update;
-    group_bit_select <= 8'(1 << data_position[2:0]);
+    group_update <= next_group_update;
     block_start <= data_macro_step && data_level == 2'd3 && data_first_step && data_position[5] == 1'b0;
   end
 
-  // Register the channel word and take the descriptor
+  // Take the descriptor
   always_ff @(posedge clk) begin
-    if (data_macro_step && data_level == 2'd0)
-      channel_word <= pp_read_data;
     if (data_descriptor_read)
       descriptor <= descriptor_t'(pp_read_data[48:0]);
   end
@@ -399,46 +396,47 @@ module list_decoder
   );
 
   list_decoder_llr llr (
-    .clk              (clk),
-    .channel_step     (channel_step),
-    .word_step        (word_step),
-    .chunk_step       (chunk_step),
-    .word             (word[3:0]),
-    .g_step           (g_step),
-    .chunk_16_step    (chunk_16_step),
-    .step_16          (step_16),
-    .step_16_lower    (step_16_lower),
-    .group_start      (group_start),
-    .select_step      (select_step),
-    .frozen_first     (frozen_first),
-    .info_metric      (info_metric),
-    .info_choose      (info_choose),
-    .info_update      (info_update),
-    .half_update      (half_update),
-    .group_update     (group_update),
-    .next_half        (data_position[2:0] == 3'd3),
-    .next_choose_odd  (data_info_choose && data_position[0]),
-    .next_level_4_g   (data_position[1:0] == 2'd1 || data_position[1:0] == 2'd2),
-    .next_upper_half  (data_position[2]),
-    .odd_next         (odd_next),
-    .value_sum_load   (value_sum_load),
-    .value_f_load     (value_f_load),
-    .value_hold       (value_hold),
-    .group_bit_select (group_bit_select),
-    .partial_step     (partial_step),
-    .block_start      (block_start),
-    .position         (position),
-    .channel_word     (channel_word),
-    .path_word        (path_word),
-    .copy_select      (parent),
-    .bit_value        (bit_value),
-    .group_parent     (group_parent),
-    .group_bit        (group_bit),
-    .current_value    (current_value),
-    .frozen_value     (frozen_value),
-    .node_output      (node_output),
-    .level_32_word    (level_32_word),
-    .partial_sum      (partial_sum)
+    .clk               (clk),
+    .channel_step      (channel_step),
+    .word_step         (word_step),
+    .chunk_step        (chunk_step),
+    .word              (word[3:0]),
+    .g_step            (g_step),
+    .chunk_16_step     (chunk_16_step),
+    .step_16           (step_16),
+    .step_16_lower     (step_16_lower),
+    .group_start       (group_start),
+    .select_step       (select_step),
+    .frozen_first      (frozen_first),
+    .info_first        (info_first),
+    .info_metric       (info_metric),
+    .info_choose       (info_choose),
+    .info_update       (info_update),
+    .pair_hold         (pair_hold),
+    .next_frozen       (data_frozen_bit),
+    .next_metric       (data_info_metric),
+    .half_update       (half_update),
+    .group_update      (group_update),
+    .next_bit          (data_position[2:0]),
+    .next_choose       (data_info_choose),
+    .next_frozen_first (next_frozen_first),
+    .next_group_update (next_group_update),
+    .partial_step      (partial_step),
+    .block_start       (block_start),
+    .partial_write     (partial_write),
+    .step_32           (step_32),
+    .node_write        (node_write),
+    .position          (position),
+    .channel_load      (channel_load),
+    .channel_word      (pp_read_data),
+    .path_word         (path_word),
+    .copy_select       (parent),
+    .bit_value         (bit_value),
+    .group_parent      (group_parent),
+    .group_bit         (group_bit),
+    .bit_pair          (bit_pair),
+    .frozen_pair       (frozen_pair),
+    .write_word        (write_word)
   );
 
   list_decoder_path_manager path_manager (
@@ -449,8 +447,8 @@ module list_decoder
     .info_metric   (info_metric),
     .info_choose   (info_choose),
     .info_update   (info_update),
-    .current_value (current_value),
-    .frozen_value  (frozen_value),
+    .bit_pair      (bit_pair),
+    .frozen_pair   (frozen_pair),
     .parent        (parent),
     .chosen_parent (chosen_parent),
     .bit_value     (bit_value),
@@ -523,12 +521,9 @@ module list_decoder
     end
   end
 
-  // Select the write data with one-hot registered selects, the node units being late
+  // Register the macro write data
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++)
-      write_data[p] <= ({64{partial_write}} & partial_sum[p])
-                     | ({64{step_32}} & level_32_word[p])
-                     | ({64{node_write}} & {node_output[p], node_output[p]});
+    write_data <= write_word;
   end
 
   // Check the CRC of every path, then report the passing path of least metric

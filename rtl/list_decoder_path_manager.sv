@@ -1,22 +1,22 @@
 // Path metrics and survivor choice
 
 module list_decoder_path_manager (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             start,
-  input  logic             frozen_bit,
-  input  logic             info_metric,
-  input  logic             info_choose,
-  input  logic             info_update,
-  input  logic [3:0][7:0]  current_value,
-  input  logic [3:0][7:0]  frozen_value,
-  output logic [3:0][3:0]  parent,
-  output logic [3:0][3:0]  chosen_parent,
-  output logic [3:0]       bit_value,
-  output logic [3:0][3:0]  group_parent,
-  output logic [3:0]       group_bit,
-  output logic [3:0]       active,
-  output logic [3:0][11:0] metric
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 start,
+  input  logic                 frozen_bit,
+  input  logic                 info_metric,
+  input  logic                 info_choose,
+  input  logic                 info_update,
+  input  logic [3:0][1:0][7:0] bit_pair,
+  input  logic [3:0][1:0][7:0] frozen_pair,
+  output logic [3:0][3:0]      parent,
+  output logic [3:0][3:0]      chosen_parent,
+  output logic [3:0]           bit_value,
+  output logic [3:0][3:0][3:0] group_parent,
+  output logic [3:0]           group_bit,
+  output logic [3:0]           active,
+  output logic [3:0][11:0]     metric
 );
 
   localparam logic [11:0] METRIC_LIMIT = 12'd4095;
@@ -28,18 +28,32 @@ module list_decoder_path_manager (
   logic [3:0] chosen_active;
   logic [3:0] chosen_bit;
   logic [3:0] hard;
-  logic [3:0][6:0] magnitude;
+  logic [3:0][6:0] upper_magnitude;
+  logic [3:0][6:0] lower_magnitude;
+  logic [3:0] upper_smaller;
   logic [3:0] frozen_hard;
+  logic [3:0][6:0] frozen_magnitude;
   logic [3:0][11:0] kept;
   logic [3:0][11:0] flipped;
   logic [3:0][11:0] inherited;
   logic [7:0] survive;
 
-  // Split each LLR into hard decision and magnitude
+  // Take the bit's LLR as the min-sum of its pair
+  // A frozen bit that opens a group forms its pair in its own cycle, so its penalty comes from a
+  // pair of its own and the metric adders see only the registered pair.
   for (genvar p = 0; p < 4; p++) begin : split
-    assign magnitude[p] = current_value[p][6:0];
-    assign hard[p] = current_value[p][7] && (current_value[p][6:0] != 7'd0);
-    assign frozen_hard[p] = frozen_value[p][7] && (frozen_value[p][6:0] != 7'd0);
+    logic [6:0] frozen_upper;
+    logic [6:0] frozen_lower;
+
+    assign upper_magnitude[p] = bit_pair[p][0][6:0];
+    assign lower_magnitude[p] = bit_pair[p][1][6:0];
+    assign upper_smaller[p] = !(lower_magnitude[p] < upper_magnitude[p]);
+    assign hard[p] = (bit_pair[p][0][7] ^ bit_pair[p][1][7]) && upper_magnitude[p] != 7'd0 && lower_magnitude[p] != 7'd0;
+
+    assign frozen_upper = frozen_pair[p][0][6:0];
+    assign frozen_lower = frozen_pair[p][1][6:0];
+    assign frozen_magnitude[p] = frozen_lower < frozen_upper ? frozen_lower : frozen_upper;
+    assign frozen_hard[p] = (frozen_pair[p][0][7] ^ frozen_pair[p][1][7]) && frozen_upper != 7'd0 && frozen_lower != 7'd0;
   end
 
   // Add penalties to a metric, saturating
@@ -51,9 +65,12 @@ module list_decoder_path_manager (
   endfunction
 
   // Offer the hard decision at the path metric, the other value with the LLR magnitude added
+  // Both magnitudes of the pair are added while they are compared, because the smaller one is
+  // known only after the comparison.
   for (genvar p = 0; p < 4; p++) begin : offer
     assign kept[p] = add_metric(metric[p], pending[p], 7'd0);
-    assign flipped[p] = add_metric(metric[p], pending[p], magnitude[p]);
+    assign flipped[p] = upper_smaller[p] ? add_metric(metric[p], pending[p], upper_magnitude[p])
+                                         : add_metric(metric[p], pending[p], lower_magnitude[p]);
   end
 
   always_ff @(posedge clk) begin
@@ -149,13 +166,14 @@ module list_decoder_path_manager (
       next_active <= chosen_active;
   end
 
-  // Keep a second copy of the choice for the node-16 sums and the start of a right group of 16
-  // That copy feeds a node unit in the same cycle, so it gets flops of its own, with keep
-  // against merging, instead of the end of the tree that fans the choice out to all the state.
+  // Keep four more copies of the choice for the node-16 sums and the start of a right group of 16
+  // Those copies feed the leaf units in the same cycle, so they get flops of their own, one for
+  // each pair of node-8 LLRs, with keep against merging, instead of a buffer tree over the 136
+  // loads of a path.
   (* keep *)
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      group_parent[p] <= info_choose ? chosen_parent[p] : 4'(1 << p);
+      group_parent[p] <= {4{info_choose ? chosen_parent[p] : 4'(1 << p)}};
       group_bit[p] <= info_choose && chosen_bit[p];
     end
   end
@@ -171,7 +189,7 @@ module list_decoder_path_manager (
         pending[p] <= 7'd0;
       end else begin
         metric[p] <= kept[p];
-        pending[p] <= frozen_bit && frozen_hard[p] ? frozen_value[p][6:0] : 7'd0;
+        pending[p] <= frozen_bit && frozen_hard[p] ? frozen_magnitude[p] : 7'd0;
       end
     end
   end

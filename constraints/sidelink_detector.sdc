@@ -64,17 +64,15 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # the test-mode bypass that is a pin-to-pin path, which no neighbor samples against our clock.
 set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
 
-# Leave test_mode's paths to the outputs untimed in the flow
-# test_mode is static in every mode. The flow leaves it free, which joins it to the outputs
-# through the same bypass, a path that no mode has.
-if {$::sdc_mode eq "flow"} {
-  set_false_path -from [get_ports test_mode] -to [all_outputs]
-}
-
 # Hold the test controls by mode
 # Functional mode runs with scan shift and the reset bypass off.
 if {$::sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+# The flow keeps the reset bypass off, because test_mode is static in every mode and its paths
+# through the bypass are timed in the shift mode.
+if {$::sdc_mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 # Scan shift runs with every scan flop in shift and the resets under scan control.
@@ -159,4 +157,11 @@ if {$::sdc_mode eq "shift"} {
   sidelink_port_delay $::sdc_ring $shift_budget \
     [concat $::sdc_ring_in $::sdc_test_ring_in] \
     [concat $::sdc_ring_out $::sdc_test_ring_out]
+}
+
+# Leave scan_en's setup untimed in the flow
+# scan_en is static in each mode (0 in functional mode, 1 in shift), so no mode has a setup path
+# from it. The flow leaves it free only so that the shift paths get hold repair.
+if {$::sdc_mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
 }

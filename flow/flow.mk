@@ -27,7 +27,8 @@ FLOW_INPUTS_global_place = $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/pin_p
   $(FLOW_SCRIPTS)/passthrough_fence.tcl
 FLOW_INPUTS_place =
 FLOW_INPUTS_cts = $(FLOW_SCRIPTS)/cts_prepare.tcl $(FLOW_SCRIPTS)/cts_repair.tcl
-FLOW_INPUTS_route =
+FLOW_INPUTS_global_route =
+FLOW_INPUTS_detail_route =
 FLOW_INPUTS_final = $(FLOW_SCRIPTS)/upper_metal_rc.tcl
 
 # ORFS steps of each stage
@@ -36,7 +37,8 @@ FLOW_STEPS_floorplan = do-floorplan
 FLOW_STEPS_global_place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 FLOW_STEPS_place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 FLOW_STEPS_cts = do-cts
-FLOW_STEPS_route = do-route
+FLOW_STEPS_global_route = do-5_1_grt
+FLOW_STEPS_detail_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FLOW_STEPS_final = do-finish do-gds
 
 # Stage order
@@ -44,8 +46,9 @@ FLOW_PREVIOUS_floorplan = synth
 FLOW_PREVIOUS_global_place = floorplan
 FLOW_PREVIOUS_place = global_place
 FLOW_PREVIOUS_cts = place
-FLOW_PREVIOUS_route = cts
-FLOW_PREVIOUS_final = route
+FLOW_PREVIOUS_global_route = cts
+FLOW_PREVIOUS_detail_route = global_route
+FLOW_PREVIOUS_final = detail_route
 
 # Hash a stage's inputs with the previous stage's hash
 # The inputs are the files that the stage reads, its steps and the cells that it may not use.
@@ -70,7 +73,7 @@ $(FLOW_STAMPS)/$(1).done: $(FLOW_STAMPS)/$(1).hash \
 $(1): $(FLOW_STAMPS)/$(1).done
 endef
 
-$(foreach stage,synth floorplan global_place place cts route final,$(eval $(call FLOW_STAGE,$(stage))))
+$(foreach stage,synth floorplan global_place place cts global_route detail_route final,$(eval $(call FLOW_STAGE,$(stage))))
 
 .PHONY: FORCE
 FORCE:

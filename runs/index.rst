@@ -4,7 +4,8 @@ Runs
 Each run below was made from the commit it names, with the flow in ``flow/`` and the
 constraints in ``constraints/``, at eight threads or fewer. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV, the specification's uncertainty and scan flops in, from the
-flow's placement estimate of the parasitics. Cell counts leave out tap cells.
+flow's placement estimate of the parasitics. Cell counts leave out tap cells, and the area
+leaves out the macros (4,307 um2).
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,7 @@ flow's placement estimate of the parasitics. Cell counts leave out tap cells.
      - 52 endpoints
      - 1.2% of tiles at global placement
      - 
-     - 17,496
+     - 13,189
      - `p1 <p1_first_placement.rst>`_
    * - p2
      - fe1099c
@@ -62,5 +63,16 @@ flow's placement estimate of the parasitics. Cell counts leave out tap cells.
      - 74 endpoints (ideal clocks)
      - 1.6% of tiles at global placement
      - 
-     - 16,922
+     - 12,615
      - `p3 <p3_decoder_paths.rst>`_
+   * - p4
+     - 44d6313
+     - clock tree (repair stopped)
+     - 90,671
+     - -73.2
+     - -4.45
+     - -13.5 (ideal clocks); after the tree, repair stopped at -40.9
+     - 1.7% of tiles at global placement
+     - 
+     - 12,489
+     - `p4 <p4_first_tree.rst>`_

@@ -4,6 +4,17 @@
 # The tree is routed on M5 and above, whose resistance is far below the platform's default.
 set_wire_rc -clock -layer M5
 
+# Give the clock gates the tree buffers' threshold voltage
+# A gated branch has its clock gate where the free branch has balancing buffers. With the RVT
+# gate of the wrapper, the two branches matched at the slow corner and drifted 70 ps apart at the
+# fast one, because the flavors scale differently. The LVT cell has the same footprint and pins.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+    puts "Clock tree: [$inst getName] swapped to ICGx1_ASAP7_75t_L"
+  }
+}
+
 # Take the macros' clock pins off their clock nets
 # The tree builder would put the ten macros on a tree of their own and clock them well ahead
 # of the registers that read and write them. They join the register tree once it is built.

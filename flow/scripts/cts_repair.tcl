@@ -36,9 +36,25 @@ proc sidelink_tree_leaves {net} {
   return $leaves
 }
 
-# Hang each macro's clock pin on the nearest leaf of its own branch
-# The pin then sees about the same insertion delay as the registers next to it. A branch
-# with no register left (only macros) keeps its original net.
+# Find the net that drives a leaf buffer
+proc sidelink_tree_parent {leaf} {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return $leaf
+}
+
+# Hang each macro's clock pin on the net above the nearest leaf of its own branch
+# On the leaf itself the macros were clocked 40 to 75 ps after the registers' mean, because the
+# pin sits at the macro's far edge, and their inputs then needed hold buffers. One level up
+# they are clocked about as early as the registers. A branch with no register left (only
+# macros) keeps its original net.
 set block [ord::get_db_block]
 foreach entry $::sidelink_macro_clocks {
   lassign $entry inst_name pin net_name
@@ -69,6 +85,9 @@ foreach entry $::sidelink_macro_clocks {
       set target $leaf
     }
   }
+  if {$target ne $root} {
+    set target [sidelink_tree_parent $target]
+  }
   $iterm connect $target
   puts [format "Clock tree: %s/%s on %s (driver %.1f um away)" $inst_name $pin [$target getName] \
     [expr {$best < 1e29 ? $best / double([$block getDbUnitsPerMicron]) : 0}]]
@@ -79,6 +98,10 @@ foreach entry $::sidelink_macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(SIDELINK_SDC)
 estimate_parasitics -placement
+
+# Save the built tree before repair
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
 # Repair setup and hold at both corners
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose

@@ -96,10 +96,24 @@ proc sidelink_u_order {entries} {
   return [lmap entry [concat $west $east] {lindex $entry 0}]
 }
 
-# Split the core domain into 15 stripes of equal count from west to east
+# Group the core flops by clock branch, each branch from west to east
+# A chain then changes branch at most a few times, so that its shift paths see the skew inside
+# a branch and not the skew between the free clock and the gated ones.
+set branches [dict create]
+foreach entry $core_flops {
+  set clock_net [[[lindex $entry 0] findITerm CLK] getNet]
+  dict lappend branches [$clock_net getName] $entry
+}
+set sorted {}
+foreach branch [lsort [dict keys $branches]] {
+  set members [dict get $branches $branch]
+  puts "Scan chains: [llength $members] core flops on $branch"
+  lappend sorted {*}[lsort -integer -index 1 $members]
+}
+
+# Split the core flops into 15 stripes of equal count
 set chains {}
 set stripes 15
-set sorted [lsort -integer -index 1 $core_flops]
 set count [llength $sorted]
 for {set chain 0} {$chain < $stripes} {incr chain} {
   set first [expr {$chain * $count / $stripes}]

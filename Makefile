@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/sidelink_detector.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases cases-check selftest unit bench mutants early ci signoff clean
+.PHONY: all cases cases-check selftest unit bench mutants early ci signoff clean power-sources
 
 all: bench
 
@@ -38,12 +38,67 @@ EARLY_ODB = build/flow/results/asap7/sidelink_detector/base/3_3_place_gp.odb
 early: global_place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_ODB)
 
+# the project's own sign-off scripts
+# Each runs on a database of CHECK_RESULTS and ends with one PASS or FAIL line.
+CHECK_RESULTS ?= build/flow/results/asap7/sidelink_detector/base
+CHECK_BUILD ?= build/checks
+SCAN_SHIFT_ODB ?= 6_final.odb
+VT_MIX_ODB ?= 6_final.odb
+VT_MIX_LABEL ?= final
+UTILIZATION_ODB ?= 6_final.odb
+CLOCK_SKEW_ODB ?= 6_final.odb
+FOUR_STATE_RTL ?= rtl
+CHECK_RUN = $(FLOW_MAKE) run SIDELINK_BUILD=$(abspath $(CHECK_BUILD))/$@
+
+.PHONY: scan-shift four-state vt-mix utilization clock-skew
+
+# scan shift of the netlist through every chain
+scan-shift:
+	@$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/scan_shift.tcl RUN_LOG_NAME_STEM=scan_shift \
+	  SIDELINK_DB=$(abspath $(CHECK_RESULTS))/$(SCAN_SHIFT_ODB)
+
+# control outputs known after reset in a four-state simulation of the RTL
+four-state:
+	@FOUR_STATE_BUILD=$(abspath $(CHECK_BUILD))/$@ scripts/four_state.sh $(FOUR_STATE_RTL)
+
+# threshold voltage mix, before and after recovery
+vt-mix:
+	@$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/vt_mix.tcl RUN_LOG_NAME_STEM=vt_mix \
+	  SIDELINK_DB=$(abspath $(CHECK_RESULTS))/$(VT_MIX_ODB) SIDELINK_LABEL='$(VT_MIX_LABEL)'
+
+# outline as specified, and utilization
+utilization:
+	@$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl RUN_LOG_NAME_STEM=utilization \
+	  SIDELINK_DB=$(abspath $(CHECK_RESULTS))/$(UTILIZATION_ODB)
+
+# clock insertion delay by group, and the macros' clock pins against the port skew limit
+clock-skew:
+	@$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew \
+	  SIDELINK_DB=$(abspath $(CHECK_RESULTS))/$(CLOCK_SKEW_ODB)
+
+# supply feed points at the bumps, from the final database
+# The committed file must match the database, so a changed grid or outline shows here.
+POWER_SOURCES_ODB ?= 6_final.odb
+power-sources:
+	@mkdir -p $(CHECK_BUILD)
+	@$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
+	  POWER_SOURCES=$(abspath $(CHECK_BUILD))/power_sources.toml \
+	  POWER_SOURCES_ODB=$(abspath $(CHECK_RESULTS))/$(POWER_SOURCES_ODB)
+	@cmp -s $(CHECK_BUILD)/power_sources.toml signoff/power_sources.toml || \
+	  { echo "FAIL: signoff/power_sources.toml differs from the database; copy $(CHECK_BUILD)/power_sources.toml"; exit 1; }
+	@echo "PASS: signoff/power_sources.toml matches the database"
+
 # continuous integration
 ci: selftest cases-check mutants flow-ci early
 
-# the whole flow to GDS and the whole sign-off
+# the whole flow to GDS, the whole sign-off and the own scripts
+OWN_CHECKS = scan-shift four-state vt-mix utilization clock-skew
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory power-sources; \
+	  status=$$?; \
+	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	  exit $$status
 
 clean:
 	rm -rf build/signoff build/flow

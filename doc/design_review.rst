@@ -101,3 +101,39 @@ the test or run that covers it. Testbench runs are named by their ``+test=`` arg
      - Twelve rounded correlation terms cannot reach the 22-bit accumulator limit, so the saturation never acts.
      - Kept as required, with a coverage exclusion that cites the bound of the specification.
      - Coverage exclusion with its reason (signoff configuration).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases below. Each held for the
+plan as written, and the design and its tests take them as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A slot sends its PSCCH words first and its PSFCH words last with one candidate above threshold. The decoder starts that last candidate before the last PSFCH word arrives, and a release on that event alone would let a commit change the PSFCH configuration under the lanes and the next slot overwrite unread PSFCH words.
+     - The store is released only once ``s_axis_re_tlast`` is accepted, the energy pass and the PSFCH decisions are done (or not configured) and the last candidate has started (or there is none).
+     - ``registers`` (two pairs of such slots with a commit opened in the first), and a check in every run that the slot's PSFCH record is out when ``s_axis_re_tready`` rises.
+   * - S2
+     - high
+     - ``ring_rst_n`` rises while the upstream neighbor sends frames without a gap. The node took the next data word as a header, and its downstream neighbor received the tail of a frame as a new one.
+     - After a reset the node takes and forwards nothing until it has sampled the strobe low, so a frame cut by the reset is dropped whole.
+     - ``ring_reset`` (reset released inside a gapless burst, at both word alignments) and the ring node unit bench.
+   * - S3
+     - medium
+     - Ring writes and a second ``COMMIT`` arrive while a commit is open, and the plan did not say whether they are dropped, applied or buffered.
+     - They get an error response and change nothing, and ``STATUS[0]`` shows the open commit.
+     - ``registers`` (configuration, ``FROZEN``, ``COMMIT`` and ``SNAPSHOT`` writes in an open commit; later slots use the first commit).
+   * - S4
+     - medium
+     - Back-to-back slots: the PSFCH record of slot n+1 leaves before the last SCI record of slot n, so a MAC that groups records by order assigns that SCI to the wrong slot.
+     - Every record header carries the slot number, and the interface document states that records of adjacent slots may interleave.
+     - ``workload`` (fails unless a record overtakes an earlier slot's), and the slot number checked on every record.

@@ -317,8 +317,9 @@ and a data word. Frames may follow each other without a gap. After the strobe ha
 the next word with the strobe high is a header.
 
 After a ring reset the node has lost the frame boundary, so it neither answers nor forwards
-any word until it has sampled ``ring_in_strobe`` low. The first word with the strobe high after
-that is a header. A frame that was in progress when the reset ended is therefore dropped
+any word until it has sampled ``ring_in_strobe`` low at the last edge of the reset (E2, see
+First transfer after a reset) or later. The first word with the strobe high after that is a
+header. A frame that was in progress when the reset ended is therefore dropped
 whole, and the downstream neighbor never receives the tail of a frame as a new header. A
 node upstream that keeps sending frames without a gap must leave one idle cycle after
 resetting a neighbor.

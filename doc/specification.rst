@@ -363,7 +363,7 @@ the first de-rate-matching and five candidates, about 7,200 cycles in all. Back-
 are the worst case. The next slot streams in (930 cycles) while the last candidate of the
 current one is decoded, and its own five candidates end 6T after that candidate started, so
 its latency is 6T - 930: 7,170 cycles at T = 1,350 and 8,196 at T = 1,521 (A = 140), within
-the MAC's 9,000. The testbench measures 7,277 cycles at A = 64 and 8,231 at A = 140. The supported payload range is A = 16 to 140, which includes shortened
+the MAC's 9,000. The testbench measures 7,462 cycles at A = 64, with the last slot sending its PSFCH words first, and 8,231 at A = 140. The supported payload range is A = 16 to 140, which includes shortened
 candidates (K/E above 7/16 from A = 134).
 
 List decoder

@@ -518,8 +518,10 @@ def workload():
     config = make_config(rng, 40, True, 32, 5, 64)
     case = CaseWriter("workload")
     for n in range(6):
-        slot = build_slot(rng, config, random_states(rng, 32), amplitudes(rng, 5),
-                          expect_crc=all_pass(5), note="40 PRBs, two antennas, 5 candidates, A 64")
+        # Send PSFCH first in the last slot, so that its PSFCH record overtakes the slot before
+        order = "psfch_first" if n == 5 else "pscch_first"
+        slot = build_slot(rng, config, random_states(rng, 32), amplitudes(rng, 5), order=order,
+                          expect_crc=all_pass(5), note="40 PRBs, two antennas, 5 candidates, A 64, %s" % order)
         case.slot(slot)
     return case.finish()
 
@@ -810,6 +812,34 @@ def busy_reset():
     return case.finish()
 
 
+# Store release with the PSFCH words last. The testbench opens the second slot's commit
+# during the first slot and offers the second slot right behind it, so the first slot's
+# decisions show whether the commit or the next slot reached the lanes too early.
+def release():
+    rng = random.Random(0x3009)
+    first = make_config(rng, 40, True, 32, 5, 64)
+    second = make_config(rng, 40, True, 32, 5, 64, base_codes=BASE_CODES_U2,
+                         dtx_threshold=DTX_THRESHOLD // 2, sci_threshold=SCI_THRESHOLD * 3 // 2)
+    case = CaseWriter("release")
+    case.slot(build_slot(rng, first, random_states(rng, 32), [noise(), noise(), good(), noise(), noise()],
+                         expect_crc={2: True}, note="one candidate, PSCCH first, PSFCH last"))
+    case.slot(build_slot(rng, second, random_states(rng, 32), [noise(), good(), noise(), noise(), noise()],
+                         expect_crc={1: True}, note="new base sequence, resources and thresholds, one candidate"))
+
+    # With two subchannels the decoder starts the candidate before the last PSFCH word arrives
+    third = make_config(rng, 40, True, 32, 2, 100, base_codes=EDGE_CODES)
+    fourth = make_config(rng, 40, True, 24, 2, 100, dtx_threshold=DTX_THRESHOLD * 3 // 4)
+    case.slot(build_slot(rng, third, random_states(rng, 32), [good(), noise()], expect_crc={0: True},
+                         note="one candidate of two subchannels, PSCCH first, PSFCH last"))
+    case.slot(build_slot(rng, fourth, random_states(rng, 24), [noise(), good()], expect_crc={1: True},
+                         note="new base sequence, resources and thresholds, one candidate"))
+
+    # A slot of one dropped word works again on the words that the store holds
+    case.slot(Slot(fourth, [(store.tuser(3, 0), rng.randrange(1 << 64))],
+                   note="one word of symbol 3, the store's words processed again"))
+    return case.finish()
+
+
 def main():
     start = time.time()
     os.makedirs(os.path.normpath(CASES), exist_ok=True)
@@ -817,7 +847,7 @@ def main():
     correlator_units()
     derate_units()
     summaries = {}
-    for build in (workload, largest, smallest, mixed, cloning, core_reset, ring_reset, busy_reset):
+    for build in (workload, largest, smallest, mixed, cloning, core_reset, ring_reset, busy_reset, release):
         summaries[build.__name__] = build()
     print("done in %.1f s" % (time.time() - start))
 

@@ -371,13 +371,34 @@ module sidelink_detector_tb;
   bit previous_stall = 0;
   logic [65:0] previous_beat;
 
+  // The PSFCH record of a slot may follow the rise of s_axis_re_tready by this many cycles,
+  // enough for a record in progress of four beats and the egress latency.
+  localparam int RELEASE_SLACK = 8;
+
+  bit psfch_expected [4096];
+  longint psfch_offered [4096];
+  bit release_watch = 0;
+  int release_slot = 0;
+  bit north_stalled = 0;
+  int release_check_slot [$];
+  longint release_check_cycle [$];
+  int release_checks = 0;
+  int release_skipped = 0;
+  longint release_worst_lag = -1000000;
+  int overtaken_records = 0;
+
   task automatic clear_core_expectations();
     psfch_beats.delete();
     sci_beats.delete();
     for (int i = 0; i < 4096; i++) begin
       records_left[i] = 0;
       tlast_cycle[i] = -1;
+      psfch_expected[i] = 0;
+      psfch_offered[i] = -1;
     end
+    release_watch = 0;
+    release_check_slot.delete();
+    release_check_cycle.delete();
     flushing = 1;
     in_slot = 0;
     after_tlast = 0;
@@ -434,6 +455,11 @@ module sidelink_detector_tb;
         record_stream = 3;
       end
       record_slot = int'(beat[59:48]);
+      for (int k = 1; k <= 16; k++)
+        if (records_left[(record_slot - k) & 4095] > 0) begin
+          overtaken_records++;
+          break;
+        end
       if (record_stream == 2) begin
         sci_start_cycle.push_back(cycle);
         sci_start_slot.push_back(record_slot);
@@ -511,6 +537,16 @@ module sidelink_detector_tb;
           error("s_axis_re_tready high in the cycle after a slot's tlast");
       end
       after_tlast = 0;
+
+      // note the first ready cycle after a tlast, before a word taken in it can end a slot
+      if (core_checks && release_watch && s_axis_re_tready) begin
+        release_watch = 0;
+        if (psfch_expected[release_slot]) begin
+          release_check_slot.push_back(release_slot);
+          release_check_cycle.push_back(cycle + RELEASE_SLACK);
+        end
+      end
+
       if (word_taken) begin
         if (flushing) begin
           if (s_axis_re_tlast)
@@ -528,11 +564,37 @@ module sidelink_detector_tb;
           if (s_axis_re_tlast) begin
             in_slot = 0;
             after_tlast = 1;
+            release_watch = 1;
+            release_slot = slot_count % 4096;
+            north_stalled = 0;
             tlast_cycle[slot_count % 4096] = cycle;
             if (records_left[slot_count % 4096] == 0)
               tlast_cycle[slot_count % 4096] = -1;
             slot_count++;
           end
+        end
+      end
+
+      // check that the store is released only once the slot's PSFCH decisions are held
+      if (m_axis_sl_tvalid && m_axis_sl_tuser && m_axis_sl_tdata[63:60] == 4'd1
+          && psfch_offered[int'(m_axis_sl_tdata[59:48])] < 0)
+        psfch_offered[int'(m_axis_sl_tdata[59:48])] = cycle;
+      if (m_axis_sl_tvalid && !m_axis_sl_tready)
+        north_stalled = 1;
+      if (release_check_cycle.size() > 0 && cycle >= release_check_cycle[0]) begin
+        int slot;
+        slot = release_check_slot[0];
+        release_check_slot.delete(0);
+        release_check_cycle.delete(0);
+        if (north_stalled || ready_hold)
+          release_skipped++;
+        else begin
+          release_checks++;
+          if (psfch_offered[slot] < 0)
+            error($sformatf("store released before the PSFCH decisions of slot %0d: s_axis_re_tready rose at cycle %0d, no PSFCH record by cycle %0d",
+                            slot, cycle - RELEASE_SLACK, cycle));
+          else if (psfch_offered[slot] - (cycle - RELEASE_SLACK) > release_worst_lag)
+            release_worst_lag = psfch_offered[slot] - (cycle - RELEASE_SLACK);
         end
       end
 
@@ -595,6 +657,7 @@ module sidelink_detector_tb;
   logic history_strobe [2];
   logic [15:0] history_data [2];
   ring_meta_t history_meta [2];
+  bit ring_framed = 0;
 
   always @(posedge ring_clk) begin
     ring_meta_t meta;
@@ -605,6 +668,7 @@ module sidelink_detector_tb;
       history_valid[1] = 0;
       if (ring_checks && ring_out_strobe)
         error("ring_out_strobe high during the ring reset");
+      ring_framed = !ring_in_strobe;
     end else begin
       if (ring_edges_after_release < 1000)
         ring_edges_after_release++;
@@ -637,8 +701,13 @@ module sidelink_detector_tb;
       history_strobe[1] = history_strobe[0];
       history_data[1] = history_data[0];
       history_meta[1] = history_meta[0];
+      // Take a word only once the strobe has been low at the last reset edge or later.
       history_valid[0] = ring_edges_after_release >= first_edge;
-      history_strobe[0] = ring_in_strobe;
+      if (ring_edges_after_release < first_edge)
+        ring_framed = !ring_in_strobe;
+      history_strobe[0] = ring_in_strobe && ring_framed && history_valid[0];
+      if (history_valid[0] && !ring_in_strobe)
+        ring_framed = 1;
       history_data[0] = ring_in_data;
       history_meta[0] = ring_in_meta;
     end
@@ -915,11 +984,14 @@ module sidelink_detector_tb;
   // play the case
 
   task automatic push_slot(input int item);
-    int slot;
+    push_slot_as(item, slot_count % 4096);
+  endtask
+
+  // Queue a slot's words and expected records, numbered ahead of the slots already received
+  task automatic push_slot_as(input int item, input int slot);
     int records;
     int stream;
     logic [65:0] beat;
-    slot = slot_count % 4096;
     records = 0;
     stream = 0;
     for (int k = item_beat_first[item]; k <= item_beat_last[item]; k++) begin
@@ -927,6 +999,8 @@ module sidelink_detector_tb;
       if (beat[65]) begin
         records++;
         stream = (beat[63:60] == 4'd1) ? 1 : 2;
+        if (stream == 1)
+          psfch_expected[slot] = 1;
         if (int'(beat[59:48]) != slot)
           error($sformatf("vector record of slot %0d where the bench counts slot %0d", beat[59:48], slot));
       end
@@ -937,6 +1011,7 @@ module sidelink_detector_tb;
     end
     records_left[slot] = records;
     tlast_cycle[slot] = -1;
+    psfch_offered[slot] = -1;
     for (int k = item_first[item]; k <= item_last[item]; k++)
       push_word(word_of(k));
     $display("slot %0d: %0d words, %0d records", slot, item_last[item] - item_first[item] + 1, records);
@@ -1016,6 +1091,12 @@ module sidelink_detector_tb;
     ring_read_expect(10'h094, KIND_RESPONSE, 16'(dropped_count), 16'hFFFF);
     $display("counters: %0d slots, %0d candidates, %0d CRC passes, %0d CRC failures, %0d dropped words",
              slot_count, candidate_count, pass_count, failure_count, dropped_count);
+    $display("overtaken records %0d", overtaken_records);
+    if (release_checks > 0)
+      $display("store releases checked against the PSFCH record: %0d (%0d skipped under back-pressure), record at most %0d cycles after the release",
+               release_checks, release_skipped, release_worst_lag);
+    else
+      $display("store releases checked against the PSFCH record: none (%0d skipped under back-pressure)", release_skipped);
   endtask
 
   // Reset both domains, release the ring first and read ID at its E3, then release the core
@@ -1093,6 +1174,9 @@ module sidelink_detector_tb;
   task automatic test_workload();
     test_case("workload");
     report_figures(1, "FIGURE ");
+    // Back-to-back slots must let a PSFCH record overtake the previous slot's SCI records.
+    if (overtaken_records == 0)
+      error("no record left ahead of an earlier slot's records in back-to-back slots");
   endtask
 
   task automatic test_largest();
@@ -1342,6 +1426,64 @@ module sidelink_detector_tb;
     check_counters();
   endtask
 
+  // Release the ring reset while the upstream node sends frames without a gap. Every frame is
+  // a write to this node whose data word is itself a write header to this node, so a node
+  // that takes a data word as a header changes a register or opens a commit.
+  task automatic ring_reset_in_burst(input int alignment);
+    localparam int FRAMES = 12;
+    logic [9:0] targets [4] = '{ADDRESS_PSFCH_CFG, ADDRESS_COMMIT, ADDRESS_PAYLOAD, 10'h010};
+    int release_word;
+    int tag;
+    ring_meta_t meta;
+    logic [1:0] kind;
+    logic [15:0] value;
+    if (alignment == 0)
+      $display("ring reset released in a gapless burst, a header at E3");
+    else
+      $display("ring reset released in a gapless burst, a data word at E3");
+    background_pause = 1;
+    while (ring_lock)
+      @(posedge ring_clk);
+    acquire_ring();
+    @(posedge ring_clk);
+    assert_ring_reset();
+
+    // Word n is sampled at E1 when the pin rises just after it is driven, so word n + 2 is at E3.
+    release_word = 4 + alignment;
+    for (int f = 0; f < FRAMES; f++) begin
+      ring_word(1'b1, header_of(KIND_WRITE, ring_node_id, targets[f % 4]), '0);
+      if (2 * f == release_word)
+        ring_rst_n = 1'b1;
+      ring_word(1'b1, header_of(KIND_WRITE, ring_node_id, targets[(f + 1) % 4]), '0);
+      if (2 * f + 1 == release_word)
+        ring_rst_n = 1'b1;
+    end
+
+    // leave one idle cycle, then read ID
+    ring_idle();
+    ring_tag = (ring_tag + 1) % 65536;
+    tag = ring_tag;
+    meta = '0;
+    meta.respond = 1'b1;
+    meta.kind = KIND_RESPONSE;
+    meta.value = ID_VALUE;
+    meta.mask = 16'hFFFF;
+    meta.tag = 16'(tag);
+    ring_word(1'b1, header_of(KIND_READ, ring_node_id, ADDRESS_ID), meta);
+    meta.data_word = 1'b1;
+    ring_word(1'b1, 16'($urandom), meta);
+    ring_idle();
+    release_ring();
+    wait_response(tag, kind, value);
+
+    // check that no register changed and no commit opened
+    foreach (targets[i])
+      if (targets[i] != ADDRESS_COMMIT)
+        ring_read_expect(targets[i], KIND_RESPONSE, 16'h0000, 16'hFFFF);
+    ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0004, 16'h0007);
+    background_pause = 0;
+  endtask
+
   // Ring resets in mid-traffic, in a configuration burst and during an open commit
   task automatic test_ring_reset();
     int accepted_before;
@@ -1444,6 +1586,11 @@ module sidelink_detector_tb;
     ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0004, 16'h0007);
     ring_read_expect(ADDRESS_PAYLOAD, KIND_RESPONSE, 16'h0000, 16'hFFFF);
     background_pause = 0;
+
+    // release the ring reset inside gapless bursts, with a header and with a data word at E3
+    ring_reset_in_burst(0);
+    ring_reset_in_burst(1);
+
     // The core keeps its configuration, so the third slot goes without a new commit.
     pending_two_antennas = shadow_two_antennas;
     play(5, 5);
@@ -1579,6 +1726,67 @@ module sidelink_detector_tb;
     play(slot_item + 1, item_count - 1);
     wait_records_done(60000);
     background_enable = 0;
+    check_counters();
+
+    release_phase();
+  endtask
+
+  // Open a commit for new PSFCH settings during a slot whose PSFCH words come last, and offer
+  // the next slot right behind it. The store must stay held until the lanes have decided.
+  task automatic release_phase();
+    int accepted_before;
+    int first_words;
+    $display("commit and next slot behind a slot with its PSFCH words last");
+    load_case("release");
+    if (item_count != 9) begin
+      error("release vectors: expected four configurations and five slots");
+      finish_fail();
+    end
+    for (int i = 0; i < 8; i++)
+      if (item_kind[i] != (i % 2 == 0 ? ITEM_GROUP : ITEM_SLOT)) begin
+        error("release vectors: expected configurations and slots in turn");
+        finish_fail();
+      end
+
+    // reset the core, so that slot numbers start again at 0
+    assert_core_reset();
+    push_flush_word();
+    repeat (2)
+      @(posedge clk);
+    release_core_reset();
+    wait_words_done(100);
+
+    for (int pair = 0; pair < 2; pair++) begin
+      $display("slots %0d and %0d", 2 * pair, 2 * pair + 1);
+      play_group(4 * pair);
+      wait_commit_closed(60000);
+
+      // write the second configuration now and commit it halfway through the first slot
+      for (int k = item_first[4 * pair + 2]; k <= item_last[4 * pair + 2]; k++)
+        if (tag_of(k) == TAG_WRITE)
+          ring_write(vectors[k][25:16], vectors[k][15:0], KIND_RESPONSE);
+      accepted_before = int'(words_accepted);
+      first_words = item_last[4 * pair + 1] - item_first[4 * pair + 1] + 1;
+      push_slot_as(4 * pair + 1, 2 * pair);
+      push_slot_as(4 * pair + 3, 2 * pair + 1);
+      while (int'(words_accepted) - accepted_before < first_words / 2)
+        @(negedge clk);
+      ring_commit();
+      ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0005, 16'h0005);
+
+      // The lanes need at least 120 cycles for 80 PRB-antennas, so the commit is still open
+      // 40 cycles after the tlast.
+      while (int'(words_accepted) - accepted_before < first_words)
+        @(negedge clk);
+      repeat (40)
+        @(negedge clk);
+      ring_read_expect(ADDRESS_STATUS, KIND_RESPONSE, 16'h0001, 16'h0001);
+      wait_words_done(200000);
+    end
+
+    // play a slot of one word
+    play(8, item_count - 1);
+    wait_records_done(60000);
     check_counters();
   endtask
 

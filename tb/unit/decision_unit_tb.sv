@@ -332,6 +332,39 @@ module decision_unit_tb;
     end
   end
 
+  // Check that the store is released only once the slot's PSFCH decisions are held
+  bit slot_has_psfch [$];
+  int psfch_held = 0;
+  int psfch_needed = 0;
+  int releases_checked = 0;
+  logic previous_psfch_valid = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_has_psfch.delete();
+      psfch_held = 0;
+      psfch_needed = 0;
+      previous_psfch_valid = 1'b0;
+    end else begin
+      if (psfch_valid && !previous_psfch_valid)
+        psfch_held++;
+      previous_psfch_valid = psfch_valid && !psfch_ready;
+      if (s_axis_re_tvalid && s_axis_re_tready && ingress.state == 2'd1)
+        slot_has_psfch.push_back(core_config.num_prbs != 6'd0);
+      if (store_release) begin
+        if (slot_has_psfch.size() == 0) begin
+          failed++;
+          $display("FAIL store released without a slot (cycle %0d)", cycle);
+        end else begin
+          if (slot_has_psfch.pop_front())
+            psfch_needed++;
+          releases_checked++;
+          check("PSFCH records held at the store release", 64'(psfch_held), 64'(psfch_needed));
+        end
+      end
+    end
+  end
+
   task automatic send_word(logic [63:0] data, logic [2:0] user, logic last);
     @(negedge clk);
     while ($urandom_range(9) == 0) begin
@@ -442,6 +475,7 @@ module decision_unit_tb;
       failed++;
       $display("FAIL store not released at the end");
     end
+    $display("%0d store releases checked against the PSFCH records", releases_checked);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

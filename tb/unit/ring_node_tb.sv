@@ -365,6 +365,60 @@ module ring_node_tb;
     if (ring_config === '0 && ring_rst_n === 1'b0)
       bank_reset_time = $realtime;
 
+  // Count the commit requests that rise
+  int commit_rises = 0;
+
+  always @(posedge commit_request)
+    commit_rises++;
+
+  // Release the ring reset inside a gapless burst of frames to this node, each a write whose
+  // data word is itself a write header to this node, with a header or a data word at E3
+  task automatic ring_reset_in_burst(input int alignment);
+    logic [9:0] targets [0:3];
+    config_t kept_shadow;
+    int rises_before;
+    int burst_first;
+    int ignored;
+    targets[0] = 10'h001;
+    targets[1] = 10'h080;
+    targets[2] = 10'h003;
+    targets[3] = 10'h010;
+    drain();
+    kept_shadow = shadow;
+    rises_before = commit_rises;
+    ring_rst_pin_n = 1'b0;
+    #0.01;
+    check("ring_out_strobe low as the ring reset arrives", ring_out_strobe === 1'b0);
+    for (int a = 0; a < 128; a++)
+      model[a] = '0;
+
+    // queue the burst, nothing of which may leave, then a read after one idle cycle
+    burst_first = words_queued;
+    for (int f = 0; f < 12; f++) begin
+      queue_word(1'b1, header(2'd0, NODE, targets[f % 4]), 1'b0, '0, '0, ignored);
+      queue_word(1'b1, header(2'd0, NODE, targets[(f + 1) % 4]), 1'b0, '0, '0, ignored);
+    end
+    idle(1);
+    request(2'd1, 10'h000, 16'h0, 1'b0, 16'h5D10, 16'hFFFF);
+    request(2'd1, 10'h001, 16'h0, 1'b0, 16'h0000, 16'hFFFF);
+    request(2'd1, 10'h003, 16'h0, 1'b0, 16'h0000, 16'hFFFF);
+    request(2'd1, 10'h010, 16'h0, 1'b0, 16'h0000, 16'hFFFF);
+    request(2'd1, 10'h082, 16'h0, 1'b0, 16'h0004, 16'h0007);
+
+    // Release the pin when E1 will sample burst word 4 + alignment, so that word 6 + alignment is at E3.
+    forever begin
+      @(posedge ring_clk);
+      #0.3;
+      if (words_sent - burst_first == 4 + alignment)
+        break;
+    end
+    ring_rst_pin_n = 1'b1;
+    drain();
+    check("burst after a ring reset leaves the registers alone", ring_config === model_config());
+    check("burst after a ring reset opens no commit", commit_rises == rises_before && commit_request === 1'b0);
+    check("burst after a ring reset leaves the shadow alone", shadow === kept_shadow);
+  endtask
+
   // Reset the ring alone
   task automatic ring_reset_pulse(input int cycles);
     ring_rst_pin_n = 1'b0;
@@ -640,6 +694,11 @@ module ring_node_tb;
     request(2'd1, 10'h000, 16'h0, 1'b0, 16'h5D10, 16'hFFFF);
     request(2'd1, 10'h001, 16'h0, 1'b0, 16'h0000, 16'hFFFF);
     drain();
+
+    $display("ring_node_tb: ring reset released in a gapless burst, a header at E3");
+    ring_reset_in_burst(0);
+    $display("ring_node_tb: ring reset released in a gapless burst, a data word at E3");
+    ring_reset_in_burst(1);
 
     $display("ring_node_tb: core reset");
     write_random_configuration();

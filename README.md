@@ -23,8 +23,8 @@ clock tree, routing and sign-off have not been run. Figures name the run that ga
 |---|---|---|---|
 | Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -65.4 ps, TNS -4.95 ns after placement, all in the list decoder (not met) | p3 |
 | Ring clock | 250 MHz | no violating ring path | p3 |
-| Candidate throughput at A = 64 | at most 1,400 cycles | 1,369 cycles | `signoff` bench |
-| Slot latency, back-to-back slots | at most 9,000 cycles | 7,277 (A = 64), 8,231 (A = 140) | `signoff` bench |
+| Candidate throughput at A = 64 | at most 1,400 cycles | 1,377 cycles | `signoff` bench |
+| Slot latency, back-to-back slots | at most 9,000 cycles | 7,462 (A = 64), 8,231 (A = 140) | `signoff` bench |
 | Size | about 50,000 placed cells | 92,354 placed, 92,239 synthesized (planned size corrected in the specification) | p3 |
 | Outline | 1.6:1, 53% at start | 231.120 x 144.450 um, 52% after placement | p3 |
 | Macros | ten, R0 or MY | ten, R0 or MY | CI floorplan check |

@@ -425,7 +425,7 @@ The outline is a rectangle of 1.6:1 with the long axis east-west. Its area is de
 the synthesized netlist in the floorplan step (``flow/scripts/outline.tcl``): the standard-cell
 area, plus the growth of every flop that the scan swap replaces, plus a buffer at every port,
 times a repair growth of 1.04 measured on the first placement, plus the macros, at 53%
-utilization. The core sits 1.08 um (four rows) inside the die. For run p3:
+utilization. The core sits 1.08 um (four rows) inside the die. For run p5:
 
 .. list-table::
    :header-rows: 1
@@ -433,19 +433,19 @@ utilization. The core sits 1.08 um (four rows) inside the die. For run p3:
    * - Item
      - Area (um2)
    * - synthesized standard cells
-     - 11,491
+     - 11,797
    * - scan growth (DFFHQN to SDFH)
-     - 920
+     - 936
    * - port buffers
      - 55
    * - placed estimate at 1.04 growth
-     - 12,966
+     - 13,299
    * - macros
      - 4,307
    * - core at 53%
-     - 32,590
+     - 33,219
 
-This gives a die of 231.12 x 144.45 um. The outline is fixed at RTL freeze.
+This gives a die of 233.28 x 145.80 um. The outline is fixed at RTL freeze.
 
 The regions follow the data flow from west to east. The west strip (8 um) holds the first
 pass-through stage in its lower half, at the height of its pins, and the RE input registers
@@ -501,7 +501,10 @@ Power grid
 The V6, V7 and V8 connections use cut pitches of 0.078, 0.078 and 0.114 um, because the kit's
 deck needs more cut spacing than pdngen's default arrays give. The static drop has not been
 analysed yet. The requirement is 2% per rail with the SRAM power of the requirements, fed at
-16 um pad footprints on a 50 um bump grid (review finding R1).
+16 um pad footprints on a 50 um bump grid (review finding R1). Each rail's bumps lie on their
+own 50 um grid, the VSS grid offset by 25 um in both directions from the VDD grid, and the drop
+analysis feeds each rail at points 2 um apart on every M9 strap under a pad
+(``scripts/power_sources.tcl`` writes them into ``signoff/power_sources.toml``).
 
 Port budgets
 ~~~~~~~~~~~~

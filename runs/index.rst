@@ -76,3 +76,14 @@ leaves out the macros (4,307 um2).
      - 
      - 12,489
      - `p4 <p4_first_tree.rst>`_
+   * - p5
+     - fdfa492
+     - global route
+     - 93,146
+     - -9.2 (placed), +0.3 (tree)
+     - -0.03 (placed)
+     - -0.8 after the tree (placement parasitics)
+     - 1.7% of tiles at global placement, none at global route
+     - 
+     - 12,814
+     - `p5 <p5_decoder_unit_per_cycle.rst>`_

@@ -1,4 +1,4 @@
-include = "signoff/sidelink_detector.limits.toml"
+include = ["signoff/sidelink_detector.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]

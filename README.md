@@ -11,29 +11,31 @@ is hardened flat in ASAP7 at 1.0 GHz with ten SRAM macros.
 
 ![Placed layout: the four store banks on the west, the ping-pong pair and the decoder's 2 x 2 LLR macros on the east, pass-through stages at both edges](doc/layout_placed.jpg)
 
-Placed layout of run p3 (no clock tree yet).
+Placed layout of run p5, before the clock tree.
 
 ## Targets and results
 
-The block is not signed off. The design has been synthesized and placed at full size. The
-clock tree, routing and sign-off have not been run. Figures name the run that gave them
-(runs/index.rst) or the `signoff` check.
+The block is not signed off. The full-size design has been synthesized, placed, given its
+clock trees and globally routed without overflow (run p5). Detailed routing, the final
+database, GDS and the whole sign-off have not been run yet. Figures name the run that gave
+them (runs/index.rst) or the check.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -65.4 ps, TNS -4.95 ns after placement, all in the list decoder (not met) | p3 |
-| Ring clock | 250 MHz | no violating ring path | p3 |
+| Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -9.2 ps, TNS -0.03 ns after placement; +0.3 ps after the tree (placement parasitics); see runs/ for global route | p5 |
+| Ring clock | 250 MHz | no violating ring path | p5 |
+| Hold at SS and FF | met | -0.8 ps after the tree (11,643 hold buffers); not signed | p5 |
 | Candidate throughput at A = 64 | at most 1,400 cycles | 1,377 cycles | `signoff` bench |
 | Slot latency, back-to-back slots | at most 9,000 cycles | 7,462 (A = 64), 8,231 (A = 140) | `signoff` bench |
-| Size | about 50,000 placed cells | 92,354 placed, 92,239 synthesized (planned size corrected in the specification) | p3 |
-| Outline | 1.6:1, 53% at start | 231.120 x 144.450 um, 52% after placement | p3 |
+| Size | about 50,000 placed cells | 93,146 placed, 94,507 synthesized (planned size corrected in the specification) | p5 |
+| Outline | 1.6:1, 53% at start | 233.280 x 145.800 um, 51.6% at global placement (not frozen yet) | p5 |
 | Macros | ten, R0 or MY | ten, R0 or MY | CI floorplan check |
-| Scan | 16 chains | 16 chains (15 of 763 to 764 flops on `clk`, 1,075 on `ring_clk`) | CI floorplan check |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | `signoff` mutants |
-| Hold at SS and FF | met | not run (no clock tree) | |
-| Vt mix after recovery | SLVT at most 28%, RVT at least 35% | not run (recovery follows closure) | |
-| Static IR drop | at most 2% per rail | not run | |
-| Coverage | 90% lines and branches | not run (joins at RTL freeze) | |
+| Scan | 16 chains | 16 chains by clock branch (15 of 783 or 784 flops on `clk`, 1,076 on `ring_clk`), all shift their full length in simulation | p5, `make scan-shift` |
+| Clock skew | port registers within 5% or 30 ps of the mean | macros within 49.8 ps; port registers up to 53 ps at SS with placement parasitics (open) | p5, `make clock-skew` |
+| Vt mix after recovery | SLVT at most 28%, RVT at least 35% | 19.0% SLVT, 57.6% RVT after the tree, before recovery | p5, `make vt-mix` |
+| Static IR drop | at most 2% per rail | not run (bump feed points written by `make power-sources`) | |
+| Coverage | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff` mutants |
 
 The open items stand in signoff/pending. The surviving control mutant (lane 1's
 `energy_valid` stuck at 1 in reset) changes no port in any test that was tried, and is listed
@@ -54,7 +56,7 @@ timing-driven global placement, against an aim of 20.
 
 The build needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator,
-Icarus Verilog and Python 3 with NumPy.
+Icarus Verilog 13 or later (the scan and four-state simulations) and Python 3 with NumPy.
 
 ## Use
 
@@ -64,8 +66,9 @@ Icarus Verilog and Python 3 with NumPy.
 | `make ci` | model vectors check, testbench and mutants through `signoff`, the flow through global placement, `signoff --early` and the floorplan and scan check |
 | `make cases` | regenerates the test vectors from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make place` | the flow through detailed placement (build/flow) |
-| `make signoff` | the whole flow to GDS and the whole sign-off |
+| `make place` | the flow through detailed placement (build/flow); `cts`, `global_route`, `detail_route` and `final` go further |
+| `make scan-shift`, `four-state`, `vt-mix`, `utilization`, `clock-skew`, `power-sources` | the project's own checks on a database (`CHECK_RESULTS`) |
+| `make signoff` | the whole flow to GDS, the whole sign-off and the own checks |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep
 databases between checkouts. Every stage reruns when the content of its inputs changes.

@@ -80,3 +80,44 @@ at 54%::
     M3             1022330        457160           44.72%             0 /  0 /  0
     Total          4461172       1531645           34.33%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 1090784 um
+
+The repair at global route took 78 minutes. Its setup pass ended at -1.2 ps with one failing
+endpoint, and its hold pass at +1.1 ps. The stage's own report after the hold buffers were
+routed reads worse::
+
+    globalroute__timing__setup__ws: -106.2
+    globalroute__timing__setup__tns: -3549.6
+    globalroute__timing__hold__ws: 2.1
+
+The worst path (``decoder/crossbar/select[14]`` to ``decoder/write_data[197]``) starts 157 ps
+late on the decoder's clock: its branch passes ``clkbuf_4_12__f_decoder_clk``, which drives 18
+loads of 133 fF at 100 ps of slew, because the clock pins of two path macros hang on that net.
+Every leaf below it is late. The macros' pins load the tree's middle levels, which the tree
+builder never sized for, so the next tree gives each macro a leaf buffer of its own next to
+its pins, fed from the net above its nearest leaf, or one level higher where that is nearer
+the registers' mean. Rebuilding the tree on the p5 placement with that hook (no repair,
+placement parasitics, slow corner) gave these clock arrivals against a register mean of
+380 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Net above the leaf
+     - Final
+   * - ``path_llrs[0..3]``
+     - 418 to 435 ps
+     - 382 to 384 ps (one level up)
+   * - ping-pong ``rclk``
+     - 401 to 418 ps
+     - 379 to 381 ps (one level up)
+   * - ping-pong ``wclk`` (de-rate-matcher's gated branch)
+     - 413 to 421 ps
+     - 421 and 429 ps (one level up was 444 and 448 ps, so kept)
+   * - store banks
+     - 386 to 399 ps
+     - 386 to 399 ps
+
+Detailed routing of the p5 database (with the old macro hookup) was started at twelve threads
+to see the router's behaviour on this design. It had not finished when this record was written,
+and the database will be rebuilt with the new tree.

@@ -39,7 +39,7 @@ proc sidelink_tree_leaves {net} {
 # Find the net that drives a leaf buffer
 proc sidelink_tree_parent {leaf} {
   foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && [sidelink_tree_cell [$iterm getInst]]} {
       foreach input [[$iterm getInst] getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
           return [$input getNet]
@@ -50,12 +50,19 @@ proc sidelink_tree_parent {leaf} {
   return $leaf
 }
 
-# Hang each macro's clock pin on the net above the nearest leaf of its own branch
-# On the leaf itself the macros were clocked 40 to 75 ps after the registers' mean, because the
-# pin sits at the macro's far edge, and their inputs then needed hold buffers. One level up
-# they are clocked about as early as the registers. A branch with no register left (only
-# macros) keeps its original net.
+# Give each macro a leaf buffer of its own at its clock pins
+# Hung on a leaf, the macros were clocked 40 to 75 ps after the registers' mean (run p4),
+# because the pins sit at the macro's edge behind the leaf's other loads. Hung on the net above,
+# their pins loaded that net to 100 ps of slew at global route and skewed every leaf below it
+# (run p5). A buffer next to the pins, fed from the net above the nearest leaf, gives the
+# macro a leaf of its own, as deep as the registers' leaves. A branch with no register left
+# (only macros) keeps its original net.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_leaves [dict create]
+set macro_buffers [dict create]
+set macro_pins [dict create]
 foreach entry $::sidelink_macro_clocks {
   lassign $entry inst_name pin net_name
   set inst [$block findInst $inst_name]
@@ -85,19 +92,94 @@ foreach entry $::sidelink_macro_clocks {
       set target $leaf
     }
   }
-  if {$target ne $root} {
-    set target [sidelink_tree_parent $target]
+  if {$target eq $root} {
+    $iterm connect $root
+    puts "Clock tree: $inst_name/$pin on [$root getName]"
+    continue
   }
-  $iterm connect $target
-  puts [format "Clock tree: %s/%s on %s (driver %.1f um away)" $inst_name $pin [$target getName] \
-    [expr {$best < 1e29 ? $best / double([$block getDbUnitsPerMicron]) : 0}]]
+  set parent [sidelink_tree_parent $target]
+
+  # Place one buffer for the pins of a macro that share a parent, just outside the pin face
+  set key "$inst_name [$parent getName]"
+  if {![dict exists $macro_leaves $key]} {
+    set name "clkbuf_macro_[dict size $macro_leaves]"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set box [$inst getBBox]
+    set outside [expr {round(3.0 * $dbu)}]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+      set buffer_x [expr {[$box xMin] - $outside - [$leaf_master getWidth]}]
+    } else {
+      set buffer_x [expr {[$box xMax] + $outside}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    dict set macro_leaves $key $net
+    dict set macro_buffers $key $buffer
+  }
+  set net [dict get $macro_leaves $key]
+  $iterm connect $net
+  dict lappend macro_pins $key "$inst_name/$pin"
+  puts [format "Clock tree: %s/%s on %s below %s (leaf driver %.1f um away)" $inst_name $pin \
+    [$net getName] [$parent getName] [expr {$best / double($dbu)}]]
 }
+global_connect
+detailed_placement
 
 # Read the constraints again on the built tree
 # Port delays now count from the registers' mean clock arrival, which needs the tree.
 set ::clock_tree_built 1
 read_sdc $::env(SIDELINK_SDC)
 estimate_parasitics -placement
+
+# Feed a macro leaf one level higher where it is clocked late
+# The wire from the net above the leaves to the macro's edge can add 30 to 50 ps. A macro
+# leaf more than 20 ps after the registers' mean at the slow corner moves one level up.
+# A move that leaves the macro further from the mean, as from a gated branch's first net,
+# is taken back.
+proc sidelink_macro_arrival {pins} {
+  set arrival 0
+  foreach pin $pins {
+    set arrival [expr {max($arrival, [get_property [get_pins $pin] arrival_max_rise])}]
+  }
+  return $arrival
+}
+
+set mean [mean_clock_arrival clk slow]
+set moves {}
+dict for {key buffer} $macro_buffers {
+  set input [$buffer findITerm A]
+  set arrival [sidelink_macro_arrival [dict get $macro_pins $key]]
+  set lower [$input getNet]
+  set higher [sidelink_tree_parent $lower]
+  if {$arrival - $mean > 20 && $higher ne $lower} {
+    $input connect $higher
+    lappend moves [list $key $buffer $lower $arrival]
+  }
+}
+if {[llength $moves]} {
+  estimate_parasitics -placement
+  set undone 0
+  foreach move $moves {
+    lassign $move key buffer lower before
+    set after [sidelink_macro_arrival [dict get $macro_pins $key]]
+    if {abs($after - $mean) < abs($before - $mean)} {
+      puts [format "Clock tree: %s moved up, %.1f to %.1f ps against a mean of %.1f ps" \
+        [$buffer getName] $before $after $mean]
+    } else {
+      [$buffer findITerm A] connect $lower
+      incr undone
+      puts [format "Clock tree: %s kept on %s, %.1f ps one level up against a mean of %.1f ps" \
+        [$buffer getName] [$lower getName] $after $mean]
+    }
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+  }
+}
 
 # Save the built tree before repair
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb

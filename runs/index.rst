@@ -80,9 +80,9 @@ leaves out the macros (4,307 um2).
      - fdfa492
      - global route
      - 93,146
-     - -9.2 (placed), +0.3 (tree)
-     - -0.03 (placed)
-     - -0.8 after the tree (placement parasitics)
+     - -9.2 (placed), +0.3 (tree), -106.2 (global route)
+     - -0.03 (placed), -3.55 (global route)
+     - -0.8 after the tree, +2.1 at global route
      - 1.7% of tiles at global placement, none at global route
      - 
      - 12,814

@@ -22,7 +22,7 @@ them (runs/index.rst) or the check.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -9.2 ps, TNS -0.03 ns after placement; +0.3 ps after the tree (placement parasitics); see runs/ for global route | p5 |
+| Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -9.2 ps, TNS -0.03 ns after placement; +0.3 ps after the tree (placement parasitics); -106 ps at global route, from the macros' clock hookup, which the tree hook now replaces (not rerun yet) | p5 |
 | Ring clock | 250 MHz | no violating ring path | p5 |
 | Hold at SS and FF | met | -0.8 ps after the tree (11,643 hold buffers); not signed | p5 |
 | Candidate throughput at A = 64 | at most 1,400 cycles | 1,377 cycles | `signoff` bench |
@@ -31,7 +31,7 @@ them (runs/index.rst) or the check.
 | Outline | 1.6:1, 53% at start | 233.280 x 145.800 um, 51.6% at global placement (not frozen yet) | p5 |
 | Macros | ten, R0 or MY | ten, R0 or MY | CI floorplan check |
 | Scan | 16 chains | 16 chains by clock branch (15 of 783 or 784 flops on `clk`, 1,076 on `ring_clk`), all shift their full length in simulation | p5, `make scan-shift` |
-| Clock skew | port registers within 5% or 30 ps of the mean | macros within 49.8 ps; port registers up to 53 ps at SS with placement parasitics (open) | p5, `make clock-skew` |
+| Clock skew | port registers within 5% or 30 ps of the mean | macros within 49.8 ps (p5), within 49 ps with their own leaf buffers (tree rebuilt on the p5 placement); port registers up to 53 ps at SS with placement parasitics (open) | p5, `make clock-skew` |
 | Vt mix after recovery | SLVT at most 28%, RVT at least 35% | 19.0% SLVT, 57.6% RVT after the tree, before recovery | p5, `make vt-mix` |
 | Static IR drop | at most 2% per rail | not run (bump feed points written by `make power-sources`) | |
 | Coverage | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff` coverage |

@@ -10,7 +10,10 @@ write word in one flat AND-OR. The decoder alone, placed at SS, went from -38.1 
 with no failing endpoint, for 7.9% more cells. Cycles per candidate did not change.
 
 The whole design was rebuilt from synthesis at commit fdfa492 with eight threads (``make
-global_route``), with the clock tree fixes of p4. Synthesis gave 94,507 cells, and the outline
+global_route``), with the clock tree fixes of p4. Through placement the constraints still
+gave ``scan_en`` a second delay on ``ring_clk`` with two exceptions between the clocks, which
+matched no path and were taken out of the SDC before the tree was built, so only the flow
+mode's ``scan_en`` timing differed from fdfa492. Synthesis gave 94,507 cells, and the outline
 step derived a die of 233.28 x 145.80 um::
 
     Outline: core 33218.9 um2 at 53%, die 233.280 x 145.800 um

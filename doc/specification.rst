@@ -445,7 +445,10 @@ utilization. The core sits 1.08 um (four rows) inside the die. For run p5:
    * - core at 53%
      - 33,219
 
-This gives a die of 233.28 x 145.80 um. The outline is fixed at RTL freeze.
+This gives a die of 233.28 x 145.80 um. The outline is fixed at RTL freeze (RTL of commit
+ddfab23, run p6, which derived the same die): the floorplan step still derives the die and
+reports it, but places the frozen outline, and stops with an error if a later netlist would
+need more than 2% more area.
 
 The regions follow the data flow from west to east. The west strip (8 um) holds the first
 pass-through stage in its lower half, at the height of its pins, and the RE input registers

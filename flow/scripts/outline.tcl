@@ -51,6 +51,20 @@ set row_height 0.270
 set site_width 0.054
 set die_height [expr {round($die_height / $row_height) * $row_height}]
 set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+puts [format "Outline: derived die %.3f x %.3f um" $die_width $die_height]
+
+# Keep the outline frozen with the RTL
+# The derivation above gave this die for the frozen netlist. A later netlist keeps the frozen
+# outline, and a derived die more than 2% larger in area is an error, because its cells would
+# no longer fit at the planned utilization.
+set frozen_width 233.280
+set frozen_height 145.800
+if {$die_width * $die_height > 1.02 * $frozen_width * $frozen_height} {
+  error [format "outline: the netlist needs %.3f x %.3f um, more than the frozen %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
+set die_width $frozen_width
+set die_height $frozen_height
 set core_right [expr {$die_width - $margin}]
 set core_top [expr {$die_height - $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

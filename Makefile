@@ -4,7 +4,8 @@ SHELL := /bin/bash
 CONFIG := signoff/sidelink_detector.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases cases-check selftest unit bench mutants early ci signoff clean power-sources
+.PHONY: all cases cases-check selftest unit bench mutants coverage regression early ci signoff clean \
+  power-sources
 
 all: bench
 
@@ -30,7 +31,18 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mutants
 
+# coverage joined the regression at RTL freeze
+coverage:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,coverage --out build/signoff/coverage
+
+regression:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/regression
+
 -include flow/flow.mk
+
+# hand-off views from the final database
+-include flow/handoff.mk
 
 # constraints and taps on the placed database
 EARLY_ODB = build/flow/results/asap7/sidelink_detector/base/3_3_place_gp.odb
@@ -89,7 +101,7 @@ power-sources:
 	@echo "PASS: signoff/power_sources.toml matches the database"
 
 # continuous integration
-ci: selftest cases-check mutants flow-ci early
+ci: selftest cases-check regression flow-ci early
 
 # the whole flow to GDS, the whole sign-off and the own scripts
 OWN_CHECKS = scan-shift four-state vt-mix utilization clock-skew

@@ -32,8 +32,9 @@ if {[file exists $spef]} {
   read_spef $spef
   set parasitics "extracted ([file tail $spef])"
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on M5"
 }
 
 # Read the constraints on the built tree

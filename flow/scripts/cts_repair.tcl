@@ -181,6 +181,162 @@ if {[llength $moves]} {
   }
 }
 
+# Find the registers that launch or capture a port path
+# Port budgets count from the mean clock arrival, so these registers must sit close to it at
+# every corner. Scan and reset ports are left out, since they reach every chain or synchronizer.
+proc sidelink_port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach {direction ports} [list input [concat $::sdc_west_in $::sdc_pst_in $::sdc_north_in \
+      $::sdc_ring_in] output [concat $::sdc_west_out $::sdc_pst_out $::sdc_north_out $::sdc_ring_out]] {
+    set pending {}
+    foreach port $ports {
+      lappend pending [[$block findBTerm [get_full_name $port]] getNet]
+    }
+    set seen [dict create]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+
+      # Step through logic to the next register, forward from inputs, backward from outputs
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]
+            || ($direction eq "input" && ![$iterm isInputSignal])
+            || ($direction eq "output" && ![$iterm isOutputSignal])} {
+          continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+          if {[$clock_pin getNet] ne "NULL"} {
+            dict set registers [$inst getName] $clock_pin
+          }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {($direction eq "input" && [$next isOutputSignal])
+              || ($direction eq "output" && [$next isInputSignal])} {
+            lappend pending [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Measure a register's clock arrival against its clock's mean at the slow corner
+proc sidelink_port_offset {inst_name} {
+  set pin [get_pins $inst_name/CLK]
+  set clock [get_property [lindex [get_property $pin clocks] 0] name]
+  if {![dict exists $::sidelink_clock_means $clock]} {
+    dict set ::sidelink_clock_means $clock [mean_clock_arrival $clock slow]
+  }
+  return [expr {[get_property $pin arrival_max_rise] - [dict get $::sidelink_clock_means $clock]}]
+}
+set ::sidelink_clock_means [dict create]
+
+# Give late port registers a leaf buffer one level up
+# The port registers sit at the die's edges, at the far end of long leaf wires, and were up to
+# 53 ps after the mean at the slow corner (run p5), against 50 ps at sign-off. Each leaf's late
+# port registers get a buffer of the leaf driver's cell at their centroid, fed from the net
+# above the leaf, or from the net above that where this brings them nearer the mean.
+set port_registers [sidelink_port_registers]
+set late [dict create]
+dict for {inst_name clock_pin} $port_registers {
+  if {[sidelink_port_offset $inst_name] > 25} {
+    dict lappend late [[$clock_pin getNet] getName] $clock_pin
+  }
+}
+puts "Clock tree: [dict size $port_registers] port registers, [llength [concat {*}[dict values $late]]] more than 25 ps late on [dict size $late] leaves"
+set port_buffers {}
+dict for {leaf_name clock_pins} $late {
+  set leaf [$block findNet $leaf_name]
+  set parent [sidelink_tree_parent $leaf]
+  set driver_master {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_master [[$iterm getInst] getMaster]
+    }
+  }
+  if {$parent eq $leaf || $driver_master eq {}} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach clock_pin $clock_pins {
+    lassign [[$clock_pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "clkbuf_port_[llength $port_buffers]"
+  set buffer [odb::dbInst_create $block $driver_master $name]
+  $buffer setLocation [expr {$sum_x / [llength $clock_pins]}] [expr {$sum_y / [llength $clock_pins]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  lappend port_buffers [list $buffer [lindex $clock_pins 0]]
+}
+if {[llength $port_buffers]} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set moves {}
+  foreach entry $port_buffers {
+    lassign $entry buffer clock_pin
+    set inst_name [[$clock_pin getInst] getName]
+    set before [sidelink_port_offset $inst_name]
+    set input [$buffer findITerm A]
+    set lower [$input getNet]
+    set higher [sidelink_tree_parent $lower]
+    if {$before > 20 && $higher ne $lower} {
+      $input connect $higher
+      lappend moves [list $buffer $inst_name $lower $before]
+    } else {
+      puts [format "Clock tree: %s at %+.1f ps from the mean" [$buffer getName] $before]
+    }
+  }
+  if {[llength $moves]} {
+    estimate_parasitics -placement
+    set undone 0
+    foreach move $moves {
+      lassign $move buffer inst_name lower before
+      set after [sidelink_port_offset $inst_name]
+      if {abs($after) < abs($before)} {
+        puts [format "Clock tree: %s moved up, %+.1f to %+.1f ps from the mean" \
+          [$buffer getName] $before $after]
+      } else {
+        [$buffer findITerm A] connect $lower
+        incr undone
+        puts [format "Clock tree: %s kept, %+.1f ps one level up" [$buffer getName] $after]
+      }
+    }
+    if {$undone} {
+      estimate_parasitics -placement
+    }
+  }
+}
+
+# Report the port registers' spread
+set offsets {}
+dict for {inst_name clock_pin} $port_registers {
+  lappend offsets [sidelink_port_offset $inst_name]
+}
+if {[llength $offsets]} {
+  puts [format "Clock tree: port registers from %+.1f to %+.1f ps of the mean at the slow corner" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 # Save the built tree before repair
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc

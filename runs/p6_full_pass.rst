@@ -1,0 +1,107 @@
+p6: first full pass with the frozen RTL
+=======================================
+
+The whole design was rebuilt from synthesis at commit 0731bf6 (RTL of ddfab23, unchanged
+since), with the port-register step of commit 1285360 added to the tree hook before the tree
+was built. Synthesis through global route ran at eight threads, detailed routing at twelve.
+Synthesis and placement repeated run p5 exactly: 94,507 synthesized cells, the same derived
+die, and the same placed slack::
+
+    Outline: core 33218.9 um2 at 53%, die 233.280 x 145.800 um
+    [INFO GPL-0042] Number of overflowed tiles: 1735 (1.66%)
+    detailedplace__timing__setup__ws: -9.15
+    detailedplace__timing__setup__tns: -29.0
+
+The outline was then frozen at 233.280 x 145.800 um (commit ba92c0e). The frozen script gives
+the same die and core strings, so the stages after the floorplan were kept.
+
+Clock tree
+----------
+
+The macros' leaf buffers of commit 45acd24 put the decoder's path macros and the ping-pong
+read clocks within 5 ps of the register mean (379.4 ps at SS). The ping-pong write clocks
+stay on the de-rate-matcher's first gated net, since one level up was later still::
+
+    Clock tree: clkbuf_macro_0 moved up, 435.3 to 382.5 ps against a mean of 379.4 ps
+    Clock tree: clkbuf_macro_4 kept on clknet_0_derate_clk, 444.5 ps one level up against a mean of 379.4 ps
+
+The new step found 736 registers on port paths, 404 of them more than 25 ps after the mean
+on 18 leaves, and gave each such leaf's port registers a buffer of their own::
+
+    Clock tree: 736 port registers, 404 more than 25 ps late on 18 leaves
+    Clock tree: clkbuf_port_7 moved up, +62.1 to +0.7 ps from the mean
+
+``make clock-skew`` on the saved tree (placement parasitics, clock wires on M5, latency
+midway between early and late arrival) then reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Group
+     - Sinks
+     - Mean (ps)
+     - Skew (ps)
+     - Worst off the mean (ps)
+   * - SS
+     - ``clk`` port registers
+     - 725
+     - 391.1
+     - 89.7
+     - 46.7
+   * - SS
+     - ``clk`` other registers
+     - 11,030
+     - 380.2
+     - 66.5
+     - 33.3
+   * - SS
+     - ``clk`` macro clock pins
+     - 16
+     - 364.1
+     - 46.7
+     - 28.3
+   * - FF
+     - ``clk`` port registers
+     - 725
+     - 242.0
+     - 72.8
+     - 44.7
+   * - SS
+     - ``ring_clk`` port registers
+     - 41
+     - 234.2
+     - 34.1
+     - 20.0
+
+The same script without the M5 wire setting had read 96 ps off the mean for the port
+registers, because the platform's default clock wire is 2.7 times as resistive. The script
+now estimates clock wires as the flow does. Repair after the tree met setup (+0.4 ps) and
+reached the 20 ps hold margin with 11,310 hold buffers for 9,075 endpoints.
+
+Global route
+------------
+
+Global routing again needed 24 extra iterations (23 minutes) and ended with no overflow,
+M2 at 54%. With global-route parasitics the worst setup slack fell from +0.4 ps to -276.7 ps
+on 1,168 endpoints, all in the list decoder. A separate session on the tree's database showed
+the clocks unchanged and the data wires long::
+
+     11   32.9  213.7  272.5  979.9 v decoder/llr/_28828_/Y (OA21x2_ASAP7_75t_R)
+      2   27.5  438.5  199.2 1552.2 ^ decoder/llr/path[0].unit[3].b/_403_/Y (AO21x1_ASAP7_75t_R)
+                            -396.4   slack (VIOLATED)
+
+Weak cells in the LLR field drive 27 to 33 fF of routed wire, detoured round the congested
+decoder column, where the placement estimate had given them a short Steiner tree. The stage's
+repair took 40 minutes (p5: 78) and ended its setup pass at +0.04 ps and its hold pass at
++11.2 ps, with 109 buffers, 1,021 resized cells and 39 hold buffers. The stage's own report
+after legalization and rerouting reads::
+
+    globalroute__timing__setup__ws: -57.3
+    globalroute__timing__setup__tns: -433.0
+    globalroute__timing__hold__ws: 11.4
+    globalroute__design__instance__count__stdcell: 113005
+
+The decoder column's congestion is the cause to remove in the next placement (a lower
+density there, or padding on the LLR field's cells), since it costs both the global-route
+repair and the detailed router. It was not changed in this run.

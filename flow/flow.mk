@@ -29,6 +29,8 @@ FLOW_INPUTS_place =
 FLOW_INPUTS_cts = $(FLOW_SCRIPTS)/cts_prepare.tcl $(FLOW_SCRIPTS)/cts_repair.tcl
 FLOW_INPUTS_global_route =
 FLOW_INPUTS_detail_route =
+FLOW_INPUTS_route_eco = $(FLOW_SCRIPTS)/route_eco.tcl
+FLOW_INPUTS_vt_recovery = $(FLOW_SCRIPTS)/vt_recovery.tcl
 FLOW_INPUTS_final = $(FLOW_SCRIPTS)/upper_metal_rc.tcl
 
 # ORFS steps of each stage
@@ -38,8 +40,21 @@ FLOW_STEPS_global_place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_
 FLOW_STEPS_place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 FLOW_STEPS_cts = do-cts
 FLOW_STEPS_global_route = do-5_1_grt
-FLOW_STEPS_detail_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FLOW_STEPS_detail_route = do-5_2_route do-5_3_fillcell do-5_route.sdc
 FLOW_STEPS_final = do-finish do-gds
+
+# Own scripts of each stage
+# The timing ECO and the Vt recovery each read the previous stage's database and write their own,
+# so that either reruns alone. The recovery writes 5_route.odb, which the final stage reads.
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sidelink_detector/base
+FLOW_SDC = $(FLOW_ROOT)/constraints/sidelink_detector.sdc
+FLOW_RUN_route_eco = RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+  ROUTE_ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ROUTE_ECO_SDC=$(FLOW_SDC) \
+  ROUTE_ECO_OUTPUT=$(FLOW_RESULTS)/5_4_route_eco.odb
+FLOW_RUN_vt_recovery = RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt_recovery \
+  VT_RECOVERY_INPUT=$(FLOW_RESULTS)/5_4_route_eco.odb VT_RECOVERY_SDC=$(FLOW_SDC) \
+  VT_RECOVERY_OUTPUT=$(FLOW_RESULTS)/5_route.odb \
+  VT_RECOVERY_REPORT=$(FLOW_WORK)/reports/asap7/sidelink_detector/base/5_5_vt_recovery.rpt
 
 # Stage order
 FLOW_PREVIOUS_floorplan = synth
@@ -48,7 +63,9 @@ FLOW_PREVIOUS_place = global_place
 FLOW_PREVIOUS_cts = place
 FLOW_PREVIOUS_global_route = cts
 FLOW_PREVIOUS_detail_route = global_route
-FLOW_PREVIOUS_final = detail_route
+FLOW_PREVIOUS_route_eco = detail_route
+FLOW_PREVIOUS_vt_recovery = route_eco
+FLOW_PREVIOUS_final = vt_recovery
 
 # Hash a stage's inputs with the previous stage's hash
 # The inputs are the files that the stage reads, its steps and the cells that it may not use.
@@ -65,15 +82,16 @@ $(FLOW_STAMPS)/$(1).hash: FORCE $(if $(FLOW_PREVIOUS_$(1)),$(FLOW_STAMPS)/$(FLOW
 
 $(FLOW_STAMPS)/$(1).done: $(FLOW_STAMPS)/$(1).hash \
   $(if $(FLOW_PREVIOUS_$(1)),$(FLOW_STAMPS)/$(FLOW_PREVIOUS_$(1)).done)
-	@echo "Stage $(1): running $(FLOW_STEPS_$(1))"
-	$(FLOW_MAKE) $(FLOW_STEPS_$(1))
+	@echo "Stage $(1): running $(or $(FLOW_STEPS_$(1)),$(notdir $(FLOW_INPUTS_$(1))))"
+	$(if $(FLOW_STEPS_$(1)),$(FLOW_MAKE) $(FLOW_STEPS_$(1)))
+	$(if $(FLOW_RUN_$(1)),$(FLOW_MAKE) run $(FLOW_RUN_$(1)) > /dev/null)
 	@touch $$@
 
 .PHONY: $(1)
 $(1): $(FLOW_STAMPS)/$(1).done
 endef
 
-$(foreach stage,synth floorplan global_place place cts global_route detail_route final,$(eval $(call FLOW_STAGE,$(stage))))
+$(foreach stage,synth floorplan global_place place cts global_route detail_route route_eco vt_recovery final,$(eval $(call FLOW_STAGE,$(stage))))
 
 .PHONY: FORCE
 FORCE:

@@ -1,0 +1,342 @@
+# Post-route timing ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+set_thread_count $::env(NUM_CORES)
+set eco_start [clock seconds]
+
+# Extract a saved design and annotate every corner with its parasitics
+# Extraction runs in a session of its own, because it rewrites the wires in an order that the
+# detailed router then misreads (DRT-0206 on nets that were never touched). The rules hold one
+# model. The SPEF is read with -corner for each corner, since a single read leaves fast-corner
+# hold a few ps off.
+proc route_eco_extract {odb spef} {
+  file delete $spef
+  set commands [join [list \
+    [list read_db $odb] \
+    [list define_process_corner -ext_model_index 0 X] \
+    [list extract_parasitics -ext_model_file $::env(RCX_RULES)] \
+    [list write_spef $spef]] "\n"]
+  puts "Route ECO: extracting $odb"
+  exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) /dev/stdin \
+    << $commands >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+# Report setup and hold at every corner
+proc route_eco_figures {title} {
+  puts "$title (ps)"
+  puts [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  set figures [dict create]
+  foreach corner $::env(CORNERS) {
+    set row [list \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    puts [format "%-8s %10.1f %12.1f %10.1f %12.1f" $corner {*}$row]
+    dict set figures $corner $row
+  }
+  return $figures
+}
+
+# List the pins of a net
+proc route_eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Tell whether two masters have the same outline and pin shapes
+# A swap between threshold-voltage flavours keeps the layout. The cell then stays in place and
+# its wires stay valid.
+proc route_eco_same_layout {old new} {
+  if {$old eq $new} {
+    return 1
+  }
+  set shapes {}
+  foreach name [list $old $new] {
+    set master [[ord::get_db] findMaster $name]
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shape [list [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    lappend shapes [lsort $shape]
+  }
+  return [string equal {*}$shapes]
+}
+
+# Destroy the wires of some nets
+proc route_eco_unroute {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Keep a failed result for inspection and stop
+proc route_eco_fail {output reason} {
+  set failed "[file rootname $output]-failed.odb"
+  write_db $failed
+  file delete $output
+  error "Route ECO: $reason (design written to $failed)"
+}
+
+# Resolve the file names
+# Relative names count from the results folder, as the stage files do.
+set input [file join $::env(RESULTS_DIR) $::env(ROUTE_ECO_INPUT)]
+set output [file join $::env(RESULTS_DIR) $::env(ROUTE_ECO_OUTPUT)]
+set stem [file rootname $output]
+if {![env_var_exists_and_non_empty CORNERS]} {
+  error "Route ECO: CORNERS is empty, and both corners must be timed"
+}
+
+# Read the routed design at every corner with its parasitics
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $input
+set block [ord::get_db_block]
+route_eco_extract $input $stem-before.spef
+
+# Read the constraints on the built tree
+# The SDC derives the port delays from the tree's clock arrivals when it is told that the tree
+# is built, so it is read once the routed parasitics are in place. The delays then stay fixed
+# through the ECO.
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(ROUTE_ECO_SDC)
+set_propagated_clock [all_clocks]
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Time the routed design
+set before [route_eco_figures "Timing before the ECO"]
+
+# Stop here when both corners meet timing
+set clean 1
+dict for {corner row} $before {
+  lassign $row setup_wns setup_tns hold_wns hold_tns
+  if {$setup_wns < 0 || $hold_wns < 0} {
+    set clean 0
+  }
+}
+if {$clean} {
+  puts "Route ECO: timing is met at every corner, and the design is written unchanged"
+  file copy -force $input $output
+  exit
+}
+
+# Record every cell's master and place, and every net's pins
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set masters $name [[$inst getMaster] getName]
+  dict set places $name [list {*}[$inst getLocation] [$inst getOrient]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [route_eco_pins $net]
+  }
+}
+
+# Open the routing for change
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+
+# Repair setup
+# Only threshold-voltage swaps, sizing and pin swaps are used, because they disturb the routing
+# least. Buffering is left out as well, since on a routed design its moves read the incremental
+# global routes and stopped with RSZ-0074 on a net that the repair had not changed. The pass
+# and iteration limits keep one hopeless endpoint from holding up the stage.
+set setup_margin 0
+if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+log_cmd repair_timing -setup -setup_margin $setup_margin \
+  -sequence "vt_swap,sizeup,swap" -skip_last_gasp -max_passes 20 -max_iterations 2000 \
+  -verbose
+
+# Repair hold
+# The buffer limit of 1% of the cells keeps a bad constraint from flooding the routed rows.
+log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent 1 -verbose
+
+# Lock every cell that kept its place and layout
+# Legalization then moves only the new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [route_eco_same_layout [dict get $masters $name] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Legalize the new and resized cells
+# Where the locked rows leave no room nearby (DPL-0036), the cells are unlocked and legalized
+# again, and the neighbours that move are rerouted with the rest.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set placement_failed [catch {log_cmd detailed_placement} message]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$placement_failed} {
+  if {![string match "*DPL-0036*" $message]} {
+    error $message $::errorInfo
+  }
+  puts "Route ECO: no room beside the locked cells, legalizing with every cell free"
+  log_cmd detailed_placement
+}
+check_placement
+
+# Find the cells that are new, moved or of another layout
+set changed_cells [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    dict set changed_cells $name 1
+  } elseif {![route_eco_same_layout [dict get $masters $name] [[$inst getMaster] getName]]} {
+    incr resized
+    dict set changed_cells $name 1
+  } elseif {[dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    dict set changed_cells $name 1
+  }
+}
+
+# Destroy the wires of every net whose pins changed or moved
+set changed_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $connections $name]
+    || [dict get $connections $name] ne [route_eco_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set changed [dict exists $changed_cells [[$iterm getInst] getName]]
+  }
+  if {$changed} {
+    lappend changed_nets $net
+  }
+}
+route_eco_unroute $changed_nets
+puts "Route ECO: $added cells added, $resized resized,\
+  [expr {[dict size $changed_cells] - $added - $resized}] moved, [llength $changed_nets] nets to route"
+
+# Route the changed nets globally
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+
+# Collect the router's settings as the detailed routing stage does
+set route_arguments {}
+append_env_var route_arguments dbProcessNode -db_process_node 1
+append_env_var route_arguments OR_SEED -or_seed 1
+append_env_var route_arguments OR_K -or_k 1
+append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_arguments -verbose 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_arguments $::env(DETAILED_ROUTE_ARGS)
+}
+set drc_report $::env(REPORTS_DIR)/[file tail $stem]_drc.rpt
+set route_arguments [list -output_drc $drc_report {*}$route_arguments]
+
+# Route in detail, a second time after a pin access failure
+# The router can stop with DRT-1231 (a pin without an access point) on nets that the ECO did not
+# touch, where an old wire ends on a pin beside a changed cell. Those nets lose their wires too,
+# and the router runs once more.
+set route_log ""
+if {[catch {tee -variable route_log [list log_cmd detailed_route {*}$route_arguments]} message]} {
+  if {![string match "*DRT-1231*" $message]} {
+    error $message $::errorInfo
+  }
+  set access_nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)} $route_log] {
+    if {[string match "PIN/*" $pin]} {
+      set term [$block findBTerm [string range $pin 4 end]]
+    } else {
+      set term [$block findITerm $pin]
+    }
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend access_nets [$term getNet]
+    }
+  }
+  set access_nets [lsort -unique $access_nets]
+  if {![llength $access_nets]} {
+    error "Route ECO: DRT-1231 names no net that could be routed again"
+  }
+  puts "Route ECO: DRT-1231 on [join [lmap net $access_nets {$net getName}]],\
+    routing again without their wires"
+  route_eco_unroute $access_nets
+  log_cmd detailed_route {*}$route_arguments
+}
+
+# Stop on any routing violation
+set violations [drt::detailed_route_num_drvs]
+puts "Route ECO: $violations routing violations"
+if {$violations > 0} {
+  route_eco_fail $output "detailed routing ended with $violations violations, see $drc_report"
+}
+if {![design_is_routed]} {
+  route_eco_fail $output "some nets are not routed"
+}
+
+# Fill the rows again
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  log_cmd filler_placement $::env(FILL_CELLS)
+}
+check_placement
+global_connect
+
+# Save and time the patched design
+log_cmd write_db $output
+route_eco_extract $output $stem-after.spef
+set after [route_eco_figures "Timing after the ECO"]
+
+# Fail when any figure got worse
+# Only the negative part of each slack counts. A check that was met and stays met is no loss.
+set losses {}
+set labels {"setup WNS" "setup TNS" "hold WNS" "hold TNS"}
+foreach corner $::env(CORNERS) {
+  foreach label $labels old [dict get $before $corner] new [dict get $after $corner] {
+    if {min($new, 0.0) < min($old, 0.0) - 0.05} {
+      lappend losses [format "%s %s %.1f to %.1f ps" $corner $label $old $new]
+    }
+  }
+}
+if {[llength $losses]} {
+  route_eco_fail $output "timing got worse: [join $losses {, }]"
+}
+puts "Route ECO: done in [expr {[clock seconds] - $eco_start}] s"

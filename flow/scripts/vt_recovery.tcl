@@ -1,0 +1,627 @@
+# Leakage recovery by threshold voltage
+
+# Read a setting with its default
+proc vt_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Check the settings
+foreach name {VT_RECOVERY_INPUT VT_RECOVERY_SDC VT_RECOVERY_OUTPUT VT_RECOVERY_REPORT} {
+  if {[vt_setting $name ""] eq ""} {
+    error "Vt recovery: $name is not set"
+  }
+}
+set input $::env(VT_RECOVERY_INPUT)
+set sdc_file $::env(VT_RECOVERY_SDC)
+set output $::env(VT_RECOVERY_OUTPUT)
+set report_file $::env(VT_RECOVERY_REPORT)
+set margin [vt_setting VT_RECOVERY_MARGIN 10]
+set budget [expr {60 * [vt_setting VT_RECOVERY_MINUTES 20]}]
+set platform [vt_setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+set spef [dict create slow [vt_setting VT_RECOVERY_SPEF_SLOW ""] fast [vt_setting VT_RECOVERY_SPEF_FAST ""]]
+foreach file [list $input $sdc_file {*}[dict values $spef]] {
+  if {$file ne "" && ![file readable $file]} {
+    error "Vt recovery: cannot read $file"
+  }
+}
+set start [clock seconds]
+
+# Report progress with the time spent
+proc vt_progress {message} {
+  set seconds [expr {[clock seconds] - $::start}]
+  puts [format "Vt recovery %d:%02d %s" [expr {$seconds / 60}] [expr {$seconds % 60}] $message]
+}
+
+# Load the routed design
+read_db $input
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# List the libraries of each corner
+# Outside the flow there is no SLOW_LIB_FILES, so the kit's NLDM views of the three flavours
+# are named here, with the Liberty file of each macro in the design.
+set libraries [dict create]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  foreach corner $corners {
+    dict set libraries $corner $::env([string toupper $corner]_LIB_FILES)
+  }
+} else {
+  set corners {slow fast}
+  set macro_libraries [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set file $platform/lib/NLDM/[$master getName].lib
+      if {![file readable $file]} {
+        error "Vt recovery: no Liberty file for macro [$master getName]"
+      }
+      dict set macro_libraries $file 1
+    }
+  }
+  foreach corner {slow fast} process {SS FF} {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+      foreach {family version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+        set file $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_${version}.lib
+        lappend files [expr {[file exists $file] ? $file : "$file.gz"}]
+      }
+    }
+    dict set libraries $corner [concat $files [dict keys $macro_libraries]]
+  }
+}
+if {[lsort $corners] ne {fast slow}} {
+  error "Vt recovery: needs the corners slow and fast, not $corners"
+}
+
+# Read the libraries
+define_corners {*}$corners
+dict for {corner files} $libraries {
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+}
+vt_progress "read the libraries of corners [join $corners { and }]"
+
+# Read the constraints of the built tree
+# The design's own SDC times the ports from the tree's mean arrival only with this flag set.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+# Annotate the parasitics
+# Swapping a master drops the estimated parasitics of the cell's nets, but not those read
+# from SPEF. An estimate is therefore written to SPEF and read back.
+set spef_given 0
+foreach file [dict values $spef] {
+  if {$file ne ""} {
+    incr spef_given
+  }
+}
+if {$spef_given == 1} {
+  error "Vt recovery: give SPEF for both corners or for neither"
+}
+if {!$spef_given} {
+  if {[grt::have_routes]} {
+    set parasitics "global routing estimate"
+    set estimate_option -global_routing
+  } else {
+    set parasitics "placement estimate"
+    set estimate_option -placement
+  }
+  set scratch [file rootname $output]_estimate
+  estimate_parasitics $estimate_option -spef_file $scratch.spef
+  foreach corner $corners {
+    dict set spef $corner ${scratch}_$corner.spef
+  }
+} else {
+  set parasitics "SPEF"
+}
+dict for {corner file} $spef {
+  read_spef -corner $corner $file
+}
+if {!$spef_given} {
+  file delete {*}[dict values $spef]
+}
+vt_progress "$input with $parasitics, setup margin $margin ps"
+
+# Find the registers
+# Cells go by their database names, because the timer's names escape the hierarchy's slashes.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+# Find the registers beside the ports' reference pins
+# Port delays count from the clock at a -reference_pin. A swapped register on that pin's
+# clock net moves every port path, and no path search leads back to it, so these registers
+# keep their flavour.
+set written_sdc [file rootname $output]_constraints.sdc
+write_sdc -no_timestamp $written_sdc
+set sdc_channel [open $written_sdc]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+file delete $written_sdc
+set reference_pins [dict create]
+set pattern {\-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]}
+foreach {match braced bare} [regexp -all -inline $pattern $sdc_text] {
+  dict set reference_pins "$braced$bare" 1
+}
+set reference_cells [dict create]
+foreach pin_name [dict keys $reference_pins] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]]] {
+    dict set reference_cells [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+}
+
+# Tell netlist cells from taps, fillers and decaps
+proc vt_has_signals {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sort the cells
+# Registers may change flavour, and the endpoint check after each batch covers their clock
+# pins. Every other cell that drives or receives a clock keeps its flavour.
+set flavour_names {SL SLVT L LVT R RVT}
+set next_flavour {SL L L R}
+set candidates [dict create]
+set clock_cells [dict create]
+set kept_cells [dict create]
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || ![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName]] \
+      || ![vt_has_signals $master]} {
+    continue
+  }
+  set timing_pins {}
+  set clock_inputs 0
+  set clock_outputs 0
+  foreach pin [get_pins -of_objects $cell] {
+    if {![sta::is_clock $pin]} {
+      if {[$pin is_driver] || [dict exists $registers $name]} {
+        lappend timing_pins $pin
+      }
+    } elseif {[get_property $pin direction] eq "output"} {
+      incr clock_outputs
+    } else {
+      incr clock_inputs
+    }
+  }
+  if {$clock_outputs || ($clock_inputs && ![dict exists $registers $name])} {
+    dict set clock_cells $name 1
+  } elseif {[regexp {^TIE} [$master getName]] || [$inst isDoNotTouch] || ![llength $timing_pins] \
+      || [dict exists $reference_cells $name]} {
+    dict set kept_cells $name 1
+  } else {
+    dict set candidates $name [list $inst $timing_pins]
+  }
+}
+vt_progress "[dict size $candidates] candidates, [dict size $clock_cells] clock network cells\
+  and [dict size $kept_cells] tie, dont_touch, port reference or unconnected cells kept"
+
+# Count the cells by flavour
+# The count follows the Vt mix check, which leaves out taps, fillers and decaps.
+proc vt_count {} {
+  set counts [dict create]
+  foreach group {all logic} {
+    foreach flavour {SLVT LVT RVT} {
+      dict set counts $group $flavour 0
+    }
+  }
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> suffix]} {
+      continue
+    }
+    if {![vt_has_signals $master]} {
+      continue
+    }
+    set flavour [dict get $::flavour_names $suffix]
+    set groups {all}
+    if {![dict exists $::clock_cells [$inst getName]] && ![regexp {^TIE} [$master getName]]} {
+      lappend groups logic
+    }
+    foreach group $groups {
+      dict set counts $group $flavour [expr {[dict get $counts $group $flavour] + 1}]
+    }
+  }
+  return $counts
+}
+
+# Time the whole design afresh
+# After thousands of swaps the timer's incremental WNS went stale on this design (-379 ps,
+# where report_checks and a new session saw -16 ps), so final figures need a full update.
+proc vt_retime {} {
+  sta::delays_invalid
+  sta::arrivals_invalid
+  sta::find_timing -full_update
+}
+
+# Measure slack at each corner, and leakage at the slow one
+# A power analysis of the full design takes over a minute, so the fast corner is skipped.
+proc vt_timing {} {
+  set figures [dict create]
+  foreach corner $::corners {
+    dict set figures $corner setup_wns [sta::worst_slack -corner $corner -max]
+    dict set figures $corner setup_tns [sta::total_negative_slack -corner $corner -max]
+    dict set figures $corner hold_wns [sta::worst_slack -corner $corner -min]
+    dict set figures $corner hold_tns [sta::total_negative_slack -corner $corner -min]
+  }
+  dict set figures slow leakage [lindex [sta::design_power [sta::find_scene slow]] 2]
+  return $figures
+}
+
+# List the endpoints below their floor at each corner
+# The floor is the setup margin or 0 for hold, or the starting slack where that is lower.
+# The culprits are found at once, because the next path search frees these paths.
+proc vt_endpoints {{reference {}} {swaps {}}} {
+  set found [dict create]
+  set failing [dict create]
+  foreach corner $::corners {
+    foreach {check delay floor} [list setup max $::margin hold min 0] {
+      foreach end [find_timing_paths -path_delay $delay -corner $corner -slack_max $floor \
+          -group_path_count 1000000 -endpoint_path_count 1] {
+        set key [list $check $corner [get_full_name [$end pin]]]
+        set slack [sta::time_sta_ui [$end slack]]
+        if {[dict exists $found $key] && [dict get $found $key] <= $slack} {
+          continue
+        }
+        dict set found $key $slack
+        set limit $floor
+        if {[dict exists $reference $key]} {
+          set limit [expr {min($floor, [dict get $reference $key])}]
+        }
+        if {$slack < $limit - 0.01 && [dict size $swaps]} {
+          dict set failing $key [vt_culprits $check $end $swaps]
+        } else {
+          dict unset failing $key
+        }
+      }
+    }
+  }
+  return [list $found $failing]
+}
+
+# Give cells new masters
+proc vt_apply {changes} {
+  foreach change $changes {
+    lassign $change name master
+    set inst [lindex [dict get $::candidates $name] 0]
+    if {![$inst swapMaster $master]} {
+      error "Vt recovery: cannot give $name the master [$master getName]"
+    }
+  }
+}
+
+# Find a cell's worst setup slack
+# A gate's outputs see every path through it. A register's inputs end paths, so all its data
+# pins count.
+proc vt_slack {name} {
+  set worst 1e30
+  foreach pin [lindex [dict get $::candidates $name] 1] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+
+# Find the swapped cells to blame for one failing endpoint
+# A swap off the path still moves it, through a load on a path net, the slew at a side input
+# or a register on a clock leaf. The search widens one net at a time, up to three, and stops
+# at the first swapped cells, skipping nets of over 64 pins after the path's own. A slower
+# cell on a hold path only adds slack, so there only the capture register and the cells
+# beside the path count.
+proc vt_culprits {check end swaps} {
+  set on_path [dict create]
+  foreach pin [[$end path] pins] {
+    if {[[$pin instance] liberty_cell] ne "NULL"} {
+      dict set on_path [$pin instance] 1
+    }
+  }
+  set capture [[$end pin] instance]
+  set cells $on_path
+  for {set depth 0} {$depth <= 3} {incr depth} {
+    if {$depth} {
+      set nets [dict create]
+      foreach cell [dict keys $cells] {
+        foreach pin [get_pins -quiet -of_objects $cell] {
+          if {[$pin net] ne "NULL"} {
+            dict set nets [$pin net] 1
+          }
+        }
+      }
+      foreach net [dict keys $nets] {
+        set pins [get_pins -quiet -of_objects $net]
+        if {$depth > 1 && [llength $pins] > 64} {
+          continue
+        }
+        foreach pin $pins {
+          if {[[$pin instance] liberty_cell] ne "NULL"} {
+            dict set cells [$pin instance] 1
+          }
+        }
+      }
+    }
+    set found {}
+    foreach cell [dict keys $cells] {
+      if {$check eq "hold" && [dict exists $on_path $cell] && $cell ne $capture} {
+        continue
+      }
+      set name [[sta::sta_to_db_inst $cell] getName]
+      if {[dict exists $swaps $name]} {
+        lappend found $name
+      }
+    }
+    if {[llength $found]} {
+      return $found
+    }
+  }
+  return {}
+}
+
+# Take back swaps until every endpoint is at or above its floor
+# Where no culprit is found, the design is timed afresh once, and then half of the swaps go
+# back each round. After ten rounds all go back, which restores a state that passed.
+proc vt_repair {swaps} {
+  set undone {}
+  set retimed 0
+  for {set round 1} {1} {incr round} {
+    set failing [lindex [vt_endpoints $::reference $swaps] 1]
+    if {![dict size $failing]} {
+      return $undone
+    }
+    if {![dict size $swaps]} {
+      error "Vt recovery: [dict size $failing] endpoints stay below their floor with every swap\
+        taken back"
+    }
+    set culprits [dict create]
+    foreach names [dict values $failing] {
+      foreach name $names {
+        dict set culprits $name 1
+      }
+    }
+    if {![dict size $culprits] && !$retimed} {
+      vt_progress "  round $round, [dict size $failing] endpoints below their floor off any\
+        swapped path, timing afresh"
+      vt_retime
+      set retimed 1
+      continue
+    }
+    set names [dict keys $culprits]
+    if {$round > 10} {
+      set names [dict keys $swaps]
+    } elseif {![llength $names]} {
+      set names [lrange [dict keys $swaps] 0 [expr {([dict size $swaps] - 1) / 2}]]
+    }
+    set changes {}
+    foreach name $names {
+      lappend changes [list $name [dict get $swaps $name]]
+      dict unset swaps $name
+      lappend undone $name
+    }
+    vt_apply $changes
+    vt_progress "  round $round, [dict size $failing] endpoints below their floor,\
+      [llength $changes] cells taken back"
+  }
+}
+
+# Measure the design before recovery
+set counts_before [vt_count]
+set timing_before [vt_timing]
+set reference [lindex [vt_endpoints] 0]
+set original [dict create]
+dict for {name entry} $candidates {
+  dict set original $name [[lindex $entry 0] getMaster]
+}
+vt_progress "[dict size $reference] endpoint checks start below their floor,\
+  setup [format %.1f [dict get $timing_before slow setup_wns]] ps at slow"
+
+# Swap in passes of falling slack thresholds
+# A cell that had to be taken back is never swapped again.
+set batch_size [expr {max(100, [dict size $candidates] / 20)}]
+set swap_cost {SL 5.0 L 8.0}
+set locked [dict create]
+set targets [dict create]
+set steps {}
+set out_of_time 0
+foreach extra {50 30 15} {
+  set threshold [expr {$margin + $extra}]
+  foreach {from to} $next_flavour {
+    if {$out_of_time} {
+      break
+    }
+    set step_start [clock milliseconds]
+    set remaining {}
+    dict for {name entry} $candidates {
+      set master [[lindex $entry 0] getMaster]
+      if {![dict exists $locked $name] && [regexp "_ASAP7_75t_${from}\$" [$master getName]]} {
+        lappend remaining $name
+      }
+    }
+    set tried [llength $remaining]
+    set kept 0
+    set taken_back 0
+    set batches 0
+    while {[llength $remaining]} {
+      if {[clock seconds] - $start > $budget} {
+        set out_of_time 1
+        vt_progress "time budget of [expr {$budget / 60}] minutes spent"
+        break
+      }
+
+      # Rank the remaining cells by slack
+      set ranked {}
+      foreach name $remaining {
+        set slack [vt_slack $name]
+        if {$slack > $threshold} {
+          lappend ranked [list $name $slack]
+        }
+      }
+      set ranked [lsort -real -decreasing -index 1 $ranked]
+      if {![llength $ranked]} {
+        break
+      }
+
+      # Pick one batch, a few cells a path
+      # Cells with the same worst slack are taken to share a path. A batch takes as many of
+      # them as the slack above the margin pays for, at about 5 ps a swap from SLVT and 8 ps
+      # from LVT at the slow corner.
+      set picked {}
+      set remaining {}
+      set per_path [dict create]
+      foreach entry $ranked {
+        lassign $entry name slack
+        set path [format %.2f $slack]
+        set allowed [expr {max(1, int(($slack - $margin) / [dict get $swap_cost $from]))}]
+        dict incr per_path $path 0
+        if {[llength $picked] < $batch_size && [dict get $per_path $path] < $allowed} {
+          dict incr per_path $path
+          lappend picked $name
+        } else {
+          lappend remaining $name
+        }
+      }
+
+      # Swap the batch
+      set swaps [dict create]
+      set changes {}
+      foreach name $picked {
+        set master [[lindex [dict get $candidates $name] 0] getMaster]
+        regsub "_ASAP7_75t_${from}\$" [$master getName] "_ASAP7_75t_${to}" target_name
+        if {![dict exists $targets $target_name]} {
+          set target [$db findMaster $target_name]
+          if {![llength [get_lib_cells -quiet */$target_name]]} {
+            set target NULL
+          }
+          dict set targets $target_name $target
+        }
+        set target [dict get $targets $target_name]
+        if {$target eq "NULL"} {
+          dict set locked $name 1
+          continue
+        }
+        dict set swaps $name $master
+        lappend changes [list $name $target]
+      }
+      vt_apply $changes
+      incr batches
+      vt_progress "threshold $threshold ps, [dict get $flavour_names $from] to\
+        [dict get $flavour_names $to], batch $batches, [llength $changes] cells"
+
+      # Take back what broke an endpoint
+      set undone [vt_repair $swaps]
+      foreach name $undone {
+        dict set locked $name 1
+      }
+      incr kept [expr {[llength $changes] - [llength $undone]}]
+      incr taken_back [llength $undone]
+    }
+    set seconds [expr {([clock milliseconds] - $step_start) / 1000.0}]
+    lappend steps [list "$threshold ps" "[dict get $flavour_names $from] to [dict get $flavour_names $to]" \
+      $tried $batches $kept $taken_back $seconds]
+    vt_progress [format "threshold %d ps, %s to %s done, %d kept, %d taken back, %.0f s" \
+      $threshold [dict get $flavour_names $from] [dict get $flavour_names $to] $kept $taken_back \
+      $seconds]
+  }
+}
+
+# Check every endpoint once more on fresh timing
+vt_retime
+set swaps [dict create]
+dict for {name master} $original {
+  if {[[lindex [dict get $candidates $name] 0] getMaster] ne $master} {
+    dict set swaps $name $master
+  }
+}
+if {[llength [vt_repair $swaps]]} {
+  vt_retime
+}
+
+# Measure the design after recovery
+set counts_after [vt_count]
+set timing_after [vt_timing]
+set minutes [expr {([clock seconds] - $start) / 60.0}]
+
+# Judge the timing
+set figure_names {setup_wns "setup WNS" setup_tns "setup TNS" hold_wns "hold WNS" hold_tns "hold TNS"}
+set failures {}
+foreach corner $corners {
+  dict for {figure label} $figure_names {
+    set before [dict get $timing_before $corner $figure]
+    set after [dict get $timing_after $corner $figure]
+    if {$after < $before - 0.1 && $after < 0} {
+      lappend failures [format "%s at %s went from %.1f to %.1f ps" $label $corner $before $after]
+    }
+  }
+}
+
+# Write the report
+set lines {}
+lappend lines "Vt recovery of [$block getName]" ""
+lappend lines "Input: $input" "Constraints: $sdc_file" "Parasitics: $parasitics"
+lappend lines "Setup margin: $margin ps" [format "Runtime: %.1f minutes" $minutes] ""
+lappend lines "Cells by flavour. All cells are every netlist cell with the ties, without taps,"
+lappend lines "fillers and decaps. Logic cells leave out the clock network and the ties." ""
+lappend lines [format "%-12s %-8s %9s %7s %9s %7s" group flavour before share after share]
+foreach group {all logic} {
+  set total_before [tcl::mathop::+ {*}[dict values [dict get $counts_before $group]]]
+  set total_after [tcl::mathop::+ {*}[dict values [dict get $counts_after $group]]]
+  foreach flavour {SLVT LVT RVT} {
+    set before [dict get $counts_before $group $flavour]
+    set after [dict get $counts_after $group $flavour]
+    lappend lines [format "%-12s %-8s %9d %6.1f%% %9d %6.1f%%" "$group cells" $flavour \
+      $before [expr {100.0 * $before / max(1, $total_before)}] \
+      $after [expr {100.0 * $after / max(1, $total_after)}]]
+  }
+  lappend lines [format "%-12s %-8s %9d %7s %9d" "$group cells" total $total_before "" $total_after]
+}
+lappend lines "" "Timing in ps and leakage in uW, before and after." ""
+lappend lines [format "%-8s %-10s %12s %12s" corner figure before after]
+foreach corner $corners {
+  dict for {figure label} $figure_names {
+    lappend lines [format "%-8s %-10s %12.1f %12.1f" $corner $label \
+      [dict get $timing_before $corner $figure] [dict get $timing_after $corner $figure]]
+  }
+}
+lappend lines [format "%-8s %-10s %12.1f %12.1f" slow leakage \
+  [expr {1e6 * [dict get $timing_before slow leakage]}] \
+  [expr {1e6 * [dict get $timing_after slow leakage]}]]
+lappend lines "" "Passes. A cell is swapped when its worst setup slack exceeds the threshold." ""
+lappend lines [format "%-9s %-14s %10s %8s %8s %11s %8s" threshold swap candidates batches kept \
+  "taken back" seconds]
+foreach step $steps {
+  lappend lines [format "%-9s %-14s %10d %8d %8d %11d %8.1f" {*}$step]
+}
+if {$out_of_time} {
+  lappend lines "" "The time budget ran out before the passes had finished."
+}
+lappend lines ""
+foreach failure $failures {
+  lappend lines "FAIL $failure"
+}
+if {![llength $failures]} {
+  lappend lines "PASS no setup or hold figure at either corner is worse than before and negative"
+}
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
+
+# Stop the stage on worse timing
+if {[llength $failures]} {
+  error "Vt recovery: timing worse than before, see $report_file"
+}
+
+# Save the recovered design
+write_db $output
+vt_progress "wrote $output"

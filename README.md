@@ -15,32 +15,45 @@ Placed layout of run p5, before the clock tree.
 
 ## Targets and results
 
-The block is not signed off. The full-size design has been synthesized, placed, given its
-clock trees and globally routed without overflow (run p5). Detailed routing, the final
-database, GDS and the whole sign-off have not been run yet. Figures name the run that gave
+The block is not signed off. The full-size design, with its RTL and outline frozen, has been
+synthesized, placed, given its clock trees and globally routed without overflow (run p6).
+Detailed routing of p6 had not ended when the run stopped, so the final database, GDS, the
+hand-off views and the whole sign-off have not been run yet. Figures name the run that gave
 them (runs/index.rst) or the check.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -9.2 ps, TNS -0.03 ns after placement; +0.3 ps after the tree (placement parasitics); -106 ps at global route, from the macros' clock hookup, which the tree hook now replaces (not rerun yet) | p5 |
-| Ring clock | 250 MHz | no violating ring path | p5 |
-| Hold at SS and FF | met | -0.8 ps after the tree (11,643 hold buffers); not signed | p5 |
+| Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -9.2 ps after placement, +0.4 ps after the tree (placement parasitics), -57.3 ps (TNS -0.43 ns) at global route; not signed | p6 |
+| Ring clock | 250 MHz | no violating ring path | p6 |
+| Hold at SS and FF | met | +11.4 ps at global route (11,349 hold buffers); not signed | p6 |
 | Candidate throughput at A = 64 | at most 1,400 cycles | 1,377 cycles | `signoff` bench |
 | Slot latency, back-to-back slots | at most 9,000 cycles | 7,462 (A = 64), 8,231 (A = 140) | `signoff` bench |
-| Size | about 50,000 placed cells | 93,146 placed, 94,507 synthesized (planned size corrected in the specification) | p5 |
-| Outline | 1.6:1, 53% at start | 233.280 x 145.800 um, 51.6% at global placement (not frozen yet) | p5 |
+| Size | about 50,000 placed cells | 93,146 placed, 94,507 synthesized (planned size corrected in the specification); 108,009 at global route with the tree and hold buffers | p6 |
+| Outline | 1.6:1, 53% at start | 233.280 x 145.800 um, frozen; 56.2% at global route | p6, `make utilization` |
 | Macros | ten, R0 or MY | ten, R0 or MY | CI floorplan check |
-| Scan | 16 chains | 16 chains by clock branch (15 of 783 or 784 flops on `clk`, 1,076 on `ring_clk`), all shift their full length in simulation | p5, `make scan-shift` |
-| Clock skew | port registers within 5% or 30 ps of the mean | macros within 49.8 ps (p5), within 49 ps with their own leaf buffers (tree rebuilt on the p5 placement); port registers up to 53 ps at SS with placement parasitics (open) | p5, `make clock-skew` |
-| Vt mix after recovery | SLVT at most 28%, RVT at least 35% | 19.0% SLVT, 57.6% RVT after the tree, before recovery | p5, `make vt-mix` |
+| Scan | 16 chains | 16 chains by clock branch (15 of 783 or 784 flops on `clk`, 1,076 on `ring_clk`), all shift their full length in simulation of the globally routed netlist | p6, `make scan-shift` |
+| Clock skew | port registers within 5% or 30 ps of the mean | after the tree (placement parasitics): port registers within 46.7 ps at SS and 44.7 ps at FF, macros within 28.3 ps; not signed | p6, `make clock-skew` |
+| Vt mix after recovery | SLVT at most 28%, RVT at least 35% | 19.2% SLVT, 57.7% RVT at global route, before recovery | p6, `make vt-mix` |
 | Static IR drop | at most 2% per rail | not run (bump feed points written by `make power-sources`) | |
-| Coverage | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff` coverage |
+| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff` mutants |
 
 The open items stand in signoff/pending. The surviving control mutant (lane 1's
 `energy_valid` stuck at 1 in reset) changes no port in any test that was tried, and is listed
 as a weakness of the testbench. CI takes about 50 minutes on this machine, most of it in
 timing-driven global placement, against an aim of 20.
+
+The stages after detailed routing are a scripted timing ECO on the routed database
+(`flow/scripts/route_eco.tcl`) and the Vt recovery (`flow/scripts/vt_recovery.tcl`). Neither
+has run on a routed database of this design yet. The hand-off views (`make handoff`) were
+tried on a small stock design only.
+
+## RTL freeze
+
+The RTL is frozen at commit ddfab23, and the outline with it at 233.280 x 145.800 um (1.6:1),
+which the floorplan step derived from that netlist in runs p5 and p6. The floorplan step now
+places the frozen outline and stops with an error if a later netlist needs more than 2% more
+area. Coverage runs in CI from the freeze on.
 
 ## Documents
 
@@ -63,12 +76,13 @@ Icarus Verilog 13 or later (the scan and four-state simulations) and Python 3 wi
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | model vectors check, testbench and mutants through `signoff`, the flow through global placement, `signoff --early` and the floorplan and scan check |
+| `make ci` | model vectors check, testbench, mutants and coverage through `signoff`, the flow through global placement, `signoff --early` and the floorplan and scan check |
 | `make cases` | regenerates the test vectors from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make place` | the flow through detailed placement (build/flow); `cts`, `global_route`, `detail_route` and `final` go further |
+| `make place` | the flow through detailed placement (build/flow); `cts`, `global_route`, `detail_route`, `route_eco`, `vt_recovery` and `final` go further |
 | `make scan-shift`, `four-state`, `vt-mix`, `utilization`, `clock-skew`, `power-sources` | the project's own checks on a database (`CHECK_RESULTS`) |
 | `make signoff` | the whole flow to GDS, the whole sign-off and the own checks |
+| `make handoff` | the hand-off views from the final database in build/handoff: GDS, abstract LEF, Liberty and SPEF at SS and FF, netlists with and without supply pins, SDC |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep
 databases between checkouts. Every stage reruns when the content of its inputs changes.

@@ -105,3 +105,52 @@ after legalization and rerouting reads::
 The decoder column's congestion is the cause to remove in the next placement (a lower
 density there, or padding on the LLR field's cells), since it costs both the global-route
 repair and the detailed router. It was not changed in this run.
+
+Detailed route
+--------------
+
+Detailed routing ran at twelve threads for 2 hours 8 minutes and 38 GB, and ended clean with
+no antenna violation. The first two passes took about 30 minutes each, most of it in the
+decoder column::
+
+    detailedroute__route__drc_errors__iter:0 44623
+    detailedroute__route__drc_errors__iter:1 8676
+    detailedroute__route__drc_errors__iter:2 6721
+    detailedroute__route__drc_errors__iter:3 330
+    detailedroute__route__drc_errors__iter:4 21
+    detailedroute__route__drc_errors__iter:7 0
+    detailedroute__antenna__violating__nets 0
+
+Routed wire: 184,963 um on M2, 271,444 on M3, 222,249 on M4, 94,913 on M5, 98,562 on M6 and
+22,272 on M7.
+
+Final report
+------------
+
+The flow's final step was run straight on the detailed route's database (copied as
+``5_route.odb``), without the ECO and recovery stages, to read the routed timing. Its report
+(extracted parasitics, flow mode) reads::
+
+    tns max -2888.89
+    wns max -74.65
+    setup violation count 167
+    hold violation count 0
+    max slew violation count 192
+    max cap violation count 0
+
+The worst path ends at a path macro's write data: ``decoder/path_llrs[0].macro/place12308``
+(``BUFx2``) drives 38.3 fF to ``wdata_in[10]`` with 254 ps of slew and 56 ps of wire, because
+the macro's pins face away from the LLR field and the route detours round the congested
+column. The slew misses are in the same field (worst ``decoder/llr/_19086_/C``, 381 ps against
+320). These are the ECO stage's first work.
+
+The flow's own drop analysis, with its default feed over every top strap and its own activity,
+reads 4.28% on VDD and 3.60% on VSS at SS. Sign-off's analysis with the bump feed points has
+not run, so the figure only marks the grid as a risk against the 2% limit.
+
+Not run in p6
+-------------
+
+The timing ECO and the Vt recovery stages were written during the run and have not run on
+this database. The GDS merge was still running at the end of the session. The whole sign-off,
+sign-off's IR drop, the hand-off views and ``make signoff`` were not run.

@@ -16,16 +16,16 @@ Placed layout of run p5, before the clock tree.
 ## Targets and results
 
 The block is not signed off. The full-size design, with its RTL and outline frozen, has been
-synthesized, placed, given its clock trees and globally routed without overflow (run p6).
-Detailed routing of p6 had not ended when the run stopped, so the final database, GDS, the
-hand-off views and the whole sign-off have not been run yet. Figures name the run that gave
+synthesized, placed, given its clock trees and routed with no router violation (run p6). The
+flow's final report has been read on the routed database, but the ECO and Vt-recovery stages,
+the GDS, the hand-off views and the whole sign-off have not been run on it yet. Figures name the run that gave
 them (runs/index.rst) or the check.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -9.2 ps after placement, +0.4 ps after the tree (placement parasitics), -57.3 ps (TNS -0.43 ns) at global route; not signed | p6 |
+| Core clock at SS, 5% OCV | 1.0 GHz, setup met | WNS -9.2 ps after placement, +0.4 ps after the tree (placement parasitics), -57.3 ps at global route, -74.7 ps (TNS -2.89 ns, 167 endpoints) routed and extracted, before the ECO stage; not signed | p6 |
 | Ring clock | 250 MHz | no violating ring path | p6 |
-| Hold at SS and FF | met | +11.4 ps at global route (11,349 hold buffers); not signed | p6 |
+| Hold at SS and FF | met | no miss routed and extracted (11,349 hold buffers); not signed | p6 |
 | Candidate throughput at A = 64 | at most 1,400 cycles | 1,377 cycles | `signoff` bench |
 | Slot latency, back-to-back slots | at most 9,000 cycles | 7,462 (A = 64), 8,231 (A = 140) | `signoff` bench |
 | Size | about 50,000 placed cells | 93,146 placed, 94,507 synthesized (planned size corrected in the specification); 108,009 at global route with the tree and hold buffers | p6 |
@@ -34,7 +34,7 @@ them (runs/index.rst) or the check.
 | Scan | 16 chains | 16 chains by clock branch (15 of 783 or 784 flops on `clk`, 1,076 on `ring_clk`), all shift their full length in simulation of the globally routed netlist | p6, `make scan-shift` |
 | Clock skew | port registers within 5% or 30 ps of the mean | after the tree (placement parasitics): port registers within 46.7 ps at SS and 44.7 ps at FF, macros within 28.3 ps; not signed | p6, `make clock-skew` |
 | Vt mix after recovery | SLVT at most 28%, RVT at least 35% | 19.2% SLVT, 57.7% RVT at global route, before recovery | p6, `make vt-mix` |
-| Static IR drop | at most 2% per rail | not run (bump feed points written by `make power-sources`) | |
+| Static IR drop | at most 2% per rail | not run by sign-off; the flow's own analysis (feed over every top strap) reads 4.28% on VDD and 3.60% on VSS at SS | p6 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff` mutants |
 

@@ -13,6 +13,11 @@ is hardened flat in ASAP7 at 1.0 GHz with ten SRAM macros.
 
 Placed layout of run p5, before the clock tree.
 
+![Routed layout of run p6: the decoder column in the middle carries the densest wiring](doc/layout_routed.jpg)
+
+Routed layout of run p6, from the flow's final routing view (reports/.../final_routing.webp.png,
+scaled to 900 pixels with ImageMagick's convert).
+
 ## Targets and results
 
 The block is not signed off. The full-size design, with its RTL and outline frozen, has been

@@ -101,7 +101,18 @@ power-sources:
 	@echo "PASS: signoff/power_sources.toml matches the database"
 
 # continuous integration
-ci: selftest cases-check regression flow-ci early
+# The regression and the flow share the machine: the signoff command's benches on six cores and
+# the flow through global placement on nine. Each step prints its time.
+CI_SIGNOFF_CORES ?= 6
+CI_FLOW_THREADS ?= 9
+CI_TIMED = start=$$(date +%s); $(1); status=$$?; \
+  echo "CI: $(2) took $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci:
+	@$(call CI_TIMED,$(MAKE) --no-print-directory selftest cases-check,model self-test and vectors)
+	@$(call CI_TIMED,$(MAKE) --no-print-directory -j 2 --output-sync=target regression flow-ci \
+	  SIGNOFF_CORES=$(CI_SIGNOFF_CORES) FLOW_THREADS=$(CI_FLOW_THREADS),regression and flow)
+	@$(call CI_TIMED,$(MAKE) --no-print-directory early FLOW_THREADS=$(CI_FLOW_THREADS),early sign-off)
 
 # the whole flow to GDS, the whole sign-off and the own scripts
 OWN_CHECKS = scan-shift four-state vt-mix utilization clock-skew

@@ -173,8 +173,10 @@ module list_decoder
   logic [3:0][63:0] write_data;
 
   logic [3:0] passed;
-  logic [1:0] lower_winner;
-  logic [1:0] upper_winner;
+  // Winner of each half by its low bit: the lower half picks path 0 or 1, the upper
+  // half path 2 or 3, so the high bit of the reported path is the half itself
+  logic lower_winner;
+  logic upper_winner;
   logic [13:0] lower_key;
   logic [13:0] upper_key;
   logic [1:0] reported;
@@ -533,22 +535,22 @@ module list_decoder
         passed <= active & crc_zero;
       COMPARE: begin
         if ({!active[1], !passed[1], metric[1]} < {!active[0], !passed[0], metric[0]}) begin
-          lower_winner <= 2'd1;
+          lower_winner <= 1'b1;
           lower_key <= {!active[1], !passed[1], metric[1]};
         end else begin
-          lower_winner <= 2'd0;
+          lower_winner <= 1'b0;
           lower_key <= {!active[0], !passed[0], metric[0]};
         end
         if ({!active[3], !passed[3], metric[3]} < {!active[2], !passed[2], metric[2]}) begin
-          upper_winner <= 2'd3;
+          upper_winner <= 1'b1;
           upper_key <= {!active[3], !passed[3], metric[3]};
         end else begin
-          upper_winner <= 2'd2;
+          upper_winner <= 1'b0;
           upper_key <= {!active[2], !passed[2], metric[2]};
         end
       end
       SELECT: begin
-        reported <= upper_key < lower_key ? upper_winner : lower_winner;
+        reported <= upper_key < lower_key ? {1'b1, upper_winner} : {1'b0, lower_winner};
         result_crc_pass <= |passed;
         result_metric <= upper_key < lower_key ? upper_key[11:0] : lower_key[11:0];
       end

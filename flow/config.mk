@@ -88,7 +88,13 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PRE_CTS_TCL = $(SIDELINK_SCRIPTS)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SIDELINK_SCRIPTS)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 20
+
+# Hold margin
+# The clock uncertainty and the 5% derate are in every hold check already, so the margin only
+# covers the change from placement to routed parasitics. On run p6 that change was at most
+# -8.6 ps at the fast corner for the endpoints that placement had put 20 to 30 ps above 0.
+# Global route and the route ECO repair hold again on their own parasitics.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 # Signals stay on M2 to M7, so M8 and M9 carry power only.

@@ -45,7 +45,7 @@ regression:
 -include flow/handoff.mk
 
 # constraints and taps on the placed database
-EARLY_ODB = build/flow/results/asap7/sidelink_detector/base/3_3_place_gp.odb
+EARLY_ODB = $(FLOW_WORK)/results/asap7/sidelink_detector/base/3_3_place_gp.odb
 
 early: global_place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_ODB)
@@ -56,6 +56,9 @@ CHECK_RESULTS ?= build/flow/results/asap7/sidelink_detector/base
 CHECK_BUILD ?= build/checks
 SCAN_SHIFT_ODB ?= 6_final.odb
 VT_MIX_ODB ?= 6_final.odb
+VT_MIX_SPEF ?= 6_final.spef
+VT_MIX_BEFORE_ODB ?= 5_4_route_eco.odb
+VT_MIX_BEFORE_SPEF ?= 5_4_route_eco-after.spef
 VT_MIX_LABEL ?= final
 UTILIZATION_ODB ?= 6_final.odb
 CLOCK_SKEW_ODB ?= 6_final.odb
@@ -76,7 +79,11 @@ four-state:
 # threshold voltage mix, before and after recovery
 vt-mix:
 	@$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/vt_mix.tcl RUN_LOG_NAME_STEM=vt_mix \
-	  SIDELINK_DB=$(abspath $(CHECK_RESULTS))/$(VT_MIX_ODB) SIDELINK_LABEL='$(VT_MIX_LABEL)'
+	  SIDELINK_DB=$(abspath $(CHECK_RESULTS))/$(VT_MIX_ODB) \
+	  SIDELINK_SPEF=$(abspath $(CHECK_RESULTS))/$(VT_MIX_SPEF) \
+	  SIDELINK_BEFORE_DB=$(abspath $(CHECK_RESULTS))/$(VT_MIX_BEFORE_ODB) \
+	  SIDELINK_BEFORE_SPEF=$(abspath $(CHECK_RESULTS))/$(VT_MIX_BEFORE_SPEF) \
+	  SIDELINK_LABEL='$(VT_MIX_LABEL)'
 
 # outline as specified, and utilization
 utilization:
@@ -103,16 +110,21 @@ power-sources:
 # continuous integration
 # The regression and the flow share the machine: the signoff command's benches on six cores and
 # the flow through global placement on nine. Each step prints its time.
+# CI's global placement leaves out the timing-driven and routability passes, which took 29 of the
+# flow's 40 minutes: the checks that it feeds (constraints, macros, supplies, floorplan and scan)
+# do not depend on them. It works in a folder of its own.
 CI_SIGNOFF_CORES ?= 6
 CI_FLOW_THREADS ?= 9
+CI_FLOW = FLOW_THREADS=$(CI_FLOW_THREADS) FLOW_WORK=$(CURDIR)/build/ci_flow \
+  FLOW_SETTINGS='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
 CI_TIMED = start=$$(date +%s); $(1); status=$$?; \
   echo "CI: $(2) took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci:
 	@$(call CI_TIMED,$(MAKE) --no-print-directory selftest cases-check,model self-test and vectors)
 	@$(call CI_TIMED,$(MAKE) --no-print-directory -j 2 --output-sync=target regression flow-ci \
-	  SIGNOFF_CORES=$(CI_SIGNOFF_CORES) FLOW_THREADS=$(CI_FLOW_THREADS),regression and flow)
-	@$(call CI_TIMED,$(MAKE) --no-print-directory early FLOW_THREADS=$(CI_FLOW_THREADS),early sign-off)
+	  SIGNOFF_CORES=$(CI_SIGNOFF_CORES) $(CI_FLOW),regression and flow)
+	@$(call CI_TIMED,$(MAKE) --no-print-directory early $(CI_FLOW),early sign-off)
 
 # the whole flow to GDS, the whole sign-off and the own scripts
 OWN_CHECKS = scan-shift four-state vt-mix utilization clock-skew
@@ -124,4 +136,4 @@ signoff: final
 	  exit $$status
 
 clean:
-	rm -rf build/signoff build/flow
+	rm -rf build/signoff build/flow build/ci_flow

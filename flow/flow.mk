@@ -12,9 +12,13 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/sidelink_detector/base
 # platform overwrites DONT_USE_CELLS, so it goes on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
+# Settings given to every ORFS step, such as CI's quick global placement
+# They enter each stage's hash, so a database made with them is never taken for the flow's own.
+FLOW_SETTINGS ?=
+
 FLOW_MAKE = $(MAKE) --no-print-directory --file=$(FLOW_ORFS)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_SETTINGS)
 
 # Inputs of each stage
 FLOW_RTL = $(or $(VERILOG_FILES),$(wildcard $(FLOW_ROOT)/rtl/*.sv))
@@ -78,7 +82,7 @@ $(FLOW_STAMPS)/$(1).hash: FORCE $(if $(FLOW_PREVIOUS_$(1)),$(FLOW_STAMPS)/$(FLOW
 	@cat $(FLOW_COMMON) $(FLOW_INPUTS_$(1)) \
 	  $(if $(FLOW_PREVIOUS_$(1)),$(FLOW_STAMPS)/$(FLOW_PREVIOUS_$(1)).hash) \
 	  | sha256sum > $$@.new
-	@echo "$(FLOW_DONT_USE) $(FLOW_STEPS_$(1)) $(FLOW_INPUTS_$(1))$(if $(FLOW_RUN_$(1)), $(FLOW_RUN_$(1)))" \
+	@echo "$(FLOW_DONT_USE) $(FLOW_STEPS_$(1)) $(FLOW_INPUTS_$(1))$(if $(FLOW_RUN_$(1)), $(FLOW_RUN_$(1)))$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS))" \
 	  | sha256sum >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1): inputs changed"; fi
 

@@ -131,3 +131,36 @@ leaves out the macros (4,307 um2).
      - 
      - 
      - `g1 <g1_power_grid.rst>`_
+   * - p7
+     - 7612eaf
+     - global route; detailed route stopped in its third pass
+     - 92,999 synthesized, 95,547 placed, 109,188 at global route
+     - -10.6 (placed), +3.2 (tree), +0.7 (global route)
+     - -0.01 (placed), 0 (global route)
+     - +20.0 after the tree (11,389 hold buffers), +19.4 at global route
+     - 1.48% of tiles at global placement; 6 extra iterations, none at global route
+     - router 39,966 after the first pass, 7,201 after the second
+     - 
+     - `p7 <p7_register_keeping.rst>`_
+   * - l1
+     - 7612eaf with a longer wire estimate in placement
+     - global-route probes on p7's netlist
+     - 100,159 placed (g15)
+     - -11.6 (placed), -50.4 (probe without repair)
+     - -0.59 (probe)
+     - 
+     - 6 extra probe iterations
+     - 
+     - 
+     - `l1 <l1_llr_wire_estimate.rst>`_
+   * - p8
+     - e4fa2dc
+     - global route
+     - 92,999 synthesized, 95,310 placed, 100,796 at global route
+     - +18.5 (placed), +1.7 (tree), +0.2 (global route)
+     - 0 (placed), 0 (global route)
+     - +10.0 after the tree (3,432 hold buffers), +10.0 at global route (330 more)
+     - 1.54% of tiles at global placement; 6 extra iterations, none at global route
+     - 
+     - 
+     - `p8 <p8_hold_margin.rst>`_

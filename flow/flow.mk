@@ -16,7 +16,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 # They enter each stage's hash, so a database made with them is never taken for the flow's own.
 FLOW_SETTINGS ?=
 
-FLOW_MAKE = $(MAKE) --no-print-directory --file=$(FLOW_ORFS)/Makefile \
+# The ORFS steps of a stage are goals without prerequisites between them, so they must run one
+# after another even under make -j.
+FLOW_MAKE = $(MAKE) --no-print-directory --jobs=1 --file=$(FLOW_ORFS)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_SETTINGS)
 

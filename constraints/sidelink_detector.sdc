@@ -159,11 +159,10 @@ if {$::sdc_mode eq "shift"} {
     [concat $::sdc_ring_out $::sdc_test_ring_out]
 }
 
-# Leave scan_en untimed in the flow
-# scan_en is static in each mode (0 in functional mode, 1 in shift), so no mode has a setup or
-# hold path from it. The flow leaves it free only so that the shift paths get hold repair, and
-# without the hold exception repair delays scan_en to the scan-enable pins of 45 flops.
+# Leave scan_en's setup untimed in the flow
+# scan_en is static in each mode (0 in functional mode, 1 in shift), so no mode has a setup path
+# from it. The flow leaves it free only so that the shift paths get hold repair. Its hold check
+# stays, since with both checks off the scan-enable pins are unconstrained endpoints.
 if {$::sdc_mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
 }

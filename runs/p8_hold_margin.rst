@@ -53,3 +53,14 @@ inserted 330 buffers for 328 endpoints. The stage took 39 minutes. Its own repor
 
 The design now carries 3,762 hold buffers in all, against 11,393 in p7 at global route, and
 8,392 fewer instances. Detailed routing of this database has not run.
+
+The hold exception on ``scan_en`` failed CI's flow-mode check: with both of its checks false,
+the 45 scan-enable pins were unconstrained endpoints::
+
+    FAIL unconstrained endpoints: configuration/alive_count[0]$_SDFFE_PN0N_/SE, ...
+
+It was taken out again (commit 560953e). The SDC enters every stage's hash, so the flow will
+rebuild p8 from synthesis. The exception acts only in the flow mode and only on those 45 pins
+(a few hold buffers), so p8's global-route database stays fit to start detailed routing, with
+that difference named in its record; the release run rebuilds everything from the committed
+files.

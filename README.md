@@ -24,19 +24,22 @@ The block is not signed off. The full-size design, with its RTL and outline froz
 synthesized, placed, given its clock trees and routed with no router violation (run p6). The
 whole sign-off has run once on that routed database, before the ECO and Vt-recovery stages
 (SIGNOFF FAIL, runs/p6_full_pass.rst). Setup, slew, port-register skew, IR drop and the RTL
-comparison are open, and everything else passed. The timing checks ran again after those
-stages. Fixes for the drop, the RTL comparison and the routing congestion are committed for
-the next full run, which starts from synthesis. Figures name the run that gave them
+comparison are open, and everything else passed. Two later runs from synthesis stop at global
+route: p7 (register-keeping synthesis, macro lift, new power grid) met setup there with 6
+extra global-route iterations against p6's 24, and the rtl check passes on its synthesized
+netlist; p8 adds the 10 ps hold margin and scan chains ordered by clock branch, and carries
+3,762 hold buffers against p7's 11,393, with setup met (+0.2 ps) and hold at +10.0 ps at
+global route. Neither has been routed to the end. Figures name the run that gave them
 (runs/index.rst) or the check.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV | 1.0 GHz, setup met | sign-off: -46.3 ps (52 endpoints, TNS -0.36 ns, in the list decoder) after the ECO and Vt-recovery stages, -74.7 ps (167 endpoints) before them; not met. WNS -9.2 ps after placement, +0.4 ps after the tree, -57.3 ps at global route | p6 |
 | Ring clock | 250 MHz | no violating ring path | p6 |
-| Hold at SS and FF | met | sign-off: +15.9 ps at FF after the ECO and Vt recovery, +6.4 ps before (+32.2 ps at SS; 11,349 hold buffers) | p6 |
+| Hold at SS and FF | met | sign-off: +15.9 ps at FF after the ECO and Vt recovery, +6.4 ps before (+32.2 ps at SS; 11,349 hold buffers) (p6). At global route, with the 10 ps margin: +10.0 ps with 3,762 hold buffers (p8) | p6, p8 |
 | Candidate throughput at A = 64 | at most 1,400 cycles | 1,377 cycles | `signoff` bench |
 | Slot latency, back-to-back slots | at most 9,000 cycles | 7,462 (A = 64), 8,231 (A = 140) | `signoff` bench |
-| Size | about 50,000 placed cells | 93,146 placed, 94,507 synthesized (planned size corrected in the specification); 108,009 at global route with the tree and hold buffers | p6 |
+| Size | about 50,000 placed cells | 93,146 placed, 94,507 synthesized (planned size corrected in the specification); 108,009 at global route with the tree and hold buffers (p6). 92,999 synthesized, 95,310 placed, 100,796 at global route (p8) | p6, p8 |
 | Outline | 1.6:1, 53% at start | 233.280 x 145.800 um, frozen; 56.2% on the final database | p6, `make utilization` |
 | Macros | ten, R0 or MY | ten, R0 or MY | CI floorplan check |
 | Scan | 16 chains | 16 chains by clock branch (15 of 783 or 784 flops on `clk`, 1,076 on `ring_clk`), all shift their full length in simulation of the final netlist | p6, `make scan-shift` |
@@ -52,8 +55,9 @@ the next full run, which starts from synthesis. Figures name the run that gave t
 
 The open items stand in signoff/pending. The surviving control mutant (lane 1's
 `energy_valid` stuck at 1 in reset) changes no port in any test that was tried, and is listed
-as a weakness of the testbench. CI takes about 50 minutes on this machine, most of it in
-timing-driven global placement, against an aim of 20.
+as a weakness of the testbench. CI runs the regression beside the flow, and its global
+placement leaves out the timing-driven and routability passes (the checks that it feeds do not
+depend on them); `make ci` prints each step's time.
 
 The stages after detailed routing are a scripted timing ECO on the routed database
 (`flow/scripts/route_eco.tcl`) and the Vt recovery (`flow/scripts/vt_recovery.tcl`). On p6 the

@@ -39,6 +39,78 @@ proc route_eco_figures {title} {
   return $figures
 }
 
+# Count the slew and capacitance misses over every corner
+proc route_eco_electrical {title} {
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts [format "%s: %d slew and %d capacitance misses" $title {*}$counts]
+  return $counts
+}
+
+# List the nets with a slew or capacitance miss at any corner
+proc route_eco_miss_nets {} {
+  set nets [dict create]
+  foreach corner $::env(CORNERS) {
+    tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators \
+      -max_count 1000000 -no_line_splits -corner $corner]
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [$pin net]
+      } else {
+        set net [get_nets -quiet $name]
+      }
+      if {$net ne "" && $net ne "NULL"} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Tell whether a round lost ground
+# Only the negative part of each slack counts. A check that was met and stays met is no loss.
+proc route_eco_losses {before electrical_before after electrical_after} {
+  set losses {}
+  set labels {"setup WNS" "setup TNS" "hold WNS" "hold TNS"}
+  foreach corner $::env(CORNERS) {
+    foreach label $labels old [dict get $before $corner] new [dict get $after $corner] {
+      if {min($new, 0.0) < min($old, 0.0) - 0.05} {
+        lappend losses [format "%s %s %.1f to %.1f ps" $corner $label $old $new]
+      }
+    }
+  }
+  foreach label {"slew misses" "capacitance misses"} old $electrical_before new $electrical_after {
+    if {$new > $old} {
+      lappend losses "$label $old to $new"
+    }
+  }
+  return $losses
+}
+
+# List the nets with misses that the repair left as they were
+# Such a net keeps its pins and its drivers' masters, so its misses stay after routing.
+proc route_eco_untouched {snapshot} {
+  set untouched {}
+  dict for {name state} $snapshot {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && $state eq [route_eco_state $net]} {
+      lappend untouched $name
+    }
+  }
+  return $untouched
+}
+
+# List a net's pins and its drivers' masters
+proc route_eco_state {net} {
+  set masters {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend masters [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  return [list [route_eco_pins $net] $masters]
+}
+
 # List the pins of a net
 proc route_eco_pins {net} {
   set pins {}
@@ -129,13 +201,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 # Time the routed design
 set before [route_eco_figures "Timing before the ECO"]
-
-# Count the slew and capacitance misses over every corner
-proc route_eco_electrical {title} {
-  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  puts [format "%s: %d slew and %d capacitance misses" $title {*}$counts]
-  return $counts
-}
 set electrical_before [route_eco_electrical "Before the ECO"]
 
 # Stop here when both corners meet timing and no slew or capacitance limit is missed
@@ -149,230 +214,395 @@ dict for {corner row} $before {
 if {$clean} {
   puts "Route ECO: timing and the electrical limits are met, and the design is written unchanged"
   file copy -force $input $output
+  file copy -force $stem-before.spef $stem-after.spef
   exit
 }
 
-# Record every cell's master and place, and every net's pins
-set masters [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set masters $name [[$inst getMaster] getName]
-  dict set places $name [list {*}[$inst getLocation] [$inst getOrient]]
+# Read the wire estimate's settings
+# The repair below scales them and sets them back.
+set scene [sta::find_scene [lindex $::env(CORNERS) 0]]
+set wire_res [est::wire_signal_resistance $scene]
+set wire_cap [est::wire_signal_capacitance $scene]
+set wire_res_ui [sta::resistance_sta_ui [expr {$wire_res * [sta::distance_ui_sta 1.0]}]]
+set wire_cap_ui [sta::capacitance_sta_ui [expr {$wire_cap * [sta::distance_ui_sta 1.0]}]]
+
+# Repair, route and extract in rounds
+# Each round starts from the extraction of the last one, and the next round runs while misses
+# remain and the round before took some away. A round that loses ground against its start is
+# dropped with those after it, and the stage keeps the result of the round before.
+set rounds 2
+if {[env_var_exists_and_non_empty ROUTE_ECO_ROUNDS]} {
+  set rounds $::env(ROUTE_ECO_ROUNDS)
 }
-set connections [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [route_eco_pins $net]
+if {![string is integer -strict $rounds] || $rounds < 1} {
+  error "Route ECO: ROUTE_ECO_ROUNDS must be a whole number of at least 1, not $rounds"
+}
+set round_start $before
+set round_electrical $electrical_before
+set kept 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  puts "Route ECO: round $round of at most $rounds"
+
+  # Record every cell's master and place, and every net's pins
+  set masters [dict create]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set masters $name [[$inst getMaster] getName]
+    dict set places $name [list {*}[$inst getLocation] [$inst getOrient]]
   }
-}
-
-# Open the routing for change
-log_cmd remove_fillers
-log_cmd global_route -start_incremental
-
-# Repair slew and capacitance
-# Buffers and sizing, with the flow's margins. The estimate of the new wires is rough
-# (EST-0027), so the result is judged on the extraction after routing.
-set design_arguments {}
-append_env_var design_arguments CAP_MARGIN -cap_margin 1
-append_env_var design_arguments SLEW_MARGIN -slew_margin 1
-log_cmd repair_design {*}$design_arguments -verbose
-
-# Repair setup
-# Only threshold-voltage swaps, sizing and pin swaps are used, because they disturb the routing
-# least. Buffering is left out as well, since on a routed design its moves read the incremental
-# global routes and stopped with RSZ-0074 on a net that the repair had not changed. The pass
-# and iteration limits keep one hopeless endpoint from holding up the stage.
-set setup_margin 0
-if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
-  set setup_margin $::env(SETUP_SLACK_MARGIN)
-}
-log_cmd repair_timing -setup -setup_margin $setup_margin \
-  -sequence "vt_swap,sizeup,swap" -skip_last_gasp -max_passes 20 -max_iterations 2000 \
-  -verbose
-
-# Repair hold
-# The margin is smaller than the flow's, because the parasitics are now extracted. Each hold
-# buffer lands beside a register and can take the access of its neighbours' pins: with the
-# flow's 20 ps, 387 buffers on scan inputs made the router stop twice with DRT-1231. The buffer
-# limit of 1% of the cells keeps a bad constraint from flooding the routed rows.
-set hold_margin 5
-if {[env_var_exists_and_non_empty ROUTE_ECO_HOLD_MARGIN]} {
-  set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
-}
-log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -max_buffer_percent 1 -verbose
-
-# Lock every cell that kept its place and layout
-# Legalization then moves only the new and resized cells.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [route_eco_same_layout [dict get $masters $name] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set connections [$net getName] [route_eco_pins $net]
+    }
   }
-}
 
-# Legalize the new and resized cells
-# Where the locked rows leave no room nearby (DPL-0036), the cells are unlocked and legalized
-# again, and the neighbours that move are rerouted with the rest.
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set placement_failed [catch {log_cmd detailed_placement} message]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {$placement_failed} {
-  if {![string match "*DPL-0036*" $message]} {
-    error $message $::errorInfo
-  }
-  puts "Route ECO: no room beside the locked cells, legalizing with every cell free"
-  log_cmd detailed_placement
-}
-check_placement
+  # Open the routing for change
+  log_cmd remove_fillers
+  log_cmd global_route -start_incremental
 
-# Find the cells that are new, moved or of another layout
-set changed_cells [dict create]
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-    dict set changed_cells $name 1
-  } elseif {![route_eco_same_layout [dict get $masters $name] [[$inst getMaster] getName]]} {
-    incr resized
-    dict set changed_cells $name 1
-  } elseif {[dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    dict set changed_cells $name 1
+  # Measure the wire of the nets that miss a limit against its estimate
+  # The repair finds the misses on the extracted parasitics, but places its buffers by a Steiner
+  # estimate of each net (EST-0027). In run p6 the routed nets with misses carried two to five
+  # times the wire capacitance that the estimate gives for their pins' bounding box, and no
+  # buffer went on 47 of 64 such nets.
+  set miss_ratios [dict create]
+  set miss_states [dict create]
+  set extracted_cap 0.0
+  set estimated_cap 0.0
+  foreach net [route_eco_miss_nets] {
+    set db_net [sta::sta_to_db_net $net]
+    set box [$db_net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / (1e6 * [$block getDbUnitsPerMicron])}]
+    set extracted [sta::Net_wire_capacitance $net $scene max]
+    set extracted_cap [expr {$extracted_cap + $extracted}]
+    set estimated_cap [expr {$estimated_cap + $span * $wire_cap}]
+    set ratio 1.0
+    if {$span > 0 && [$db_net getBTermCount] == 0} {
+      set ratio [expr {$extracted / ($span * $wire_cap)}]
+    }
+    dict set miss_ratios [$db_net getName] $ratio
+    dict set miss_states [$db_net getName] [route_eco_state $db_net]
   }
-}
+  set miss_names [dict keys $miss_ratios]
 
-# Destroy the wires of every net whose pins changed or moved
-set changed_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  # Repair slew and capacitance on the scaled estimate
+  # The estimate is scaled by the extracted over the estimated capacitance of all those nets,
+  # at least 1 and at most 4 times. Where nets stay as they were, a second pass scales it by the
+  # largest ratio among them, at most 8 times, with every net that the first pass changed held
+  # by dont_touch. A net driven by a port does not count for the second scale, because the
+  # repair leaves it alone (test_mode in run p6, which the constraints hold constant).
+  set wire_scale 1.0
+  if {$estimated_cap > 0} {
+    set wire_scale [expr {min(4.0, max(1.0, $extracted_cap / $estimated_cap))}]
   }
-  set name [$net getName]
-  set changed [expr {![dict exists $connections $name]
-    || [dict get $connections $name] ne [route_eco_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed} {
+  set first_scale $wire_scale
+  set design_arguments {}
+  append_env_var design_arguments CAP_MARGIN -cap_margin 1
+  append_env_var design_arguments SLEW_MARGIN -slew_margin 1
+  set held {}
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    puts [format "Route ECO: %d nets miss a limit, repair pass %d on the wire estimate scaled %.2f\
+      times" [llength $miss_names] $pass $wire_scale]
+    set_wire_rc -signal -resistance [expr {$wire_scale * $wire_res_ui}] \
+      -capacitance [expr {$wire_scale * $wire_cap_ui}]
+    log_cmd repair_design {*}$design_arguments -verbose
+    set_wire_rc -signal -resistance $wire_res_ui -capacitance $wire_cap_ui
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+    set untouched [route_eco_untouched $miss_states]
+    puts "Route ECO: [llength $untouched] of [llength $miss_names] nets with misses left as they\
+      were [lrange $untouched 0 9]"
+    set next_scale $wire_scale
+    foreach name $untouched {
+      set next_scale [expr {max($next_scale, min(8.0, [dict get $miss_ratios $name]))}]
+    }
+    if {$pass == 2 || $next_scale < $wire_scale + 0.01} {
       break
     }
-    set changed [dict exists $changed_cells [[$iterm getInst] getName]]
-  }
-  if {$changed} {
-    lappend changed_nets $net
-  }
-}
-route_eco_unroute $changed_nets
-puts "Route ECO: $added cells added, $resized resized,\
-  [expr {[dict size $changed_cells] - $added - $resized}] moved, [llength $changed_nets] nets to route"
-
-# Route the changed nets globally
-log_cmd global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
-
-# Collect the router's settings as the detailed routing stage does
-set route_arguments {}
-append_env_var route_arguments dbProcessNode -db_process_node 1
-append_env_var route_arguments OR_SEED -or_seed 1
-append_env_var route_arguments OR_K -or_k 1
-append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_arguments -verbose 1
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set route_arguments $::env(DETAILED_ROUTE_ARGS)
-}
-set drc_report $::env(REPORTS_DIR)/[file tail $stem]_drc.rpt
-set route_arguments [list -output_drc $drc_report {*}$route_arguments]
-
-# Route in detail, again after a pin access failure
-# The router can stop with DRT-1231 (a pin without an access point) on nets that the ECO did not
-# touch, where an old wire ends on a pin beside a changed cell. Those nets lose their wires too,
-# and the router runs again, at most three times in all.
-set access_nets {}
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log [list log_cmd detailed_route {*}$route_arguments]} message]} {
-    break
-  }
-  if {![string match "*DRT-1231*" $message] || $attempt == 3} {
-    error $message $::errorInfo
-  }
-  set failed_nets {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)} "$route_log\n$message"] {
-    if {[string match "PIN/*" $pin]} {
-      set term [$block findBTerm [string range $pin 4 end]]
-    } else {
-      set term [$block findITerm $pin]
-      if {$term eq "NULL"} {
-        set term [$block findITerm [string map {\\ {}} $pin]]
+    set wire_scale $next_scale
+    set held {}
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {![$net isDoNotTouch] && (![dict exists $connections $name]
+          || ([dict exists $miss_ratios $name] && $name ni $untouched))} {
+        $net setDoNotTouch 1
+        lappend held $net
       }
     }
-    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-      lappend failed_nets [$term getNet]
+  }
+
+  # Estimate the nets that the slew repair changed
+  # They have no extracted parasitics, and with none the setup repair below saw all but 8 of
+  # the failing endpoints on p6's ECO result as met. The estimate takes the first pass's scale.
+  # The command is the estimator's debugging aid, which is safe here because supply nets are
+  # special and left out.
+  set_wire_rc -signal -resistance [expr {$first_scale * $wire_res_ui}] \
+    -capacitance [expr {$first_scale * $wire_cap_ui}]
+  set estimated 0
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    set name [$db_net getName]
+    if {![$db_net isSpecial] && (![dict exists $connections $name]
+        || [dict get $connections $name] ne [route_eco_pins $db_net])} {
+      est::estimate_parasitic_net $net
+      incr estimated
     }
   }
-  set failed_nets [lsort -unique $failed_nets]
-  if {![llength $failed_nets]} {
-    error "Route ECO: DRT-1231 names no net that could be routed again"
+  set_wire_rc -signal -resistance $wire_res_ui -capacitance $wire_cap_ui
+  puts "Route ECO: $estimated changed nets estimated"
+
+  # Repair setup
+  # Only threshold-voltage swaps, sizing and pin swaps are used, because they disturb the routing
+  # least. Buffering is left out as well, since on a routed design its moves read the incremental
+  # global routes and stopped with RSZ-0074 on a net that the repair had not changed. The same
+  # error stopped the slew repair when it came after this one, so this one comes last. The pass
+  # and iteration limits keep one hopeless endpoint from holding up the stage.
+  set setup_margin 0
+  if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
+    set setup_margin $::env(SETUP_SLACK_MARGIN)
   }
-  puts "Route ECO: DRT-1231 on [join [lmap net $failed_nets {$net getName}]],\
-    routing again without their wires"
-  route_eco_unroute $failed_nets
-  lappend access_nets {*}$failed_nets
+  log_cmd repair_timing -setup -setup_margin $setup_margin \
+    -sequence "vt_swap,sizeup,swap" -skip_last_gasp -max_passes 20 -max_iterations 2000 \
+    -verbose
+
+  # Repair hold
+  # The margin is smaller than the flow's, because the parasitics are now extracted. Each hold
+  # buffer lands beside a register and can take the access of its neighbours' pins: with the
+  # flow's 20 ps, 387 buffers on scan inputs made the router stop twice with DRT-1231. The buffer
+  # limit of 1% of the cells keeps a bad constraint from flooding the routed rows.
+  set hold_margin 5
+  if {[env_var_exists_and_non_empty ROUTE_ECO_HOLD_MARGIN]} {
+    set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
+  }
+  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent 1 -verbose
+
+  # Lock every cell that kept its place and layout
+  # Legalization then moves only the new and resized cells.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [route_eco_same_layout [dict get $masters $name] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  # Legalize the new and resized cells
+  # Where the locked rows leave no room nearby (DPL-0036), the cells are unlocked and legalized
+  # again, and the neighbours that move are rerouted with the rest.
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set placement_failed [catch {log_cmd detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$placement_failed} {
+    if {![string match "*DPL-0036*" $message]} {
+      error $message $::errorInfo
+    }
+    puts "Route ECO: no room beside the locked cells, legalizing with every cell free"
+    log_cmd detailed_placement
+  }
+  check_placement
+
+  # Find the cells that are new, moved or of another layout
+  set changed_cells [dict create]
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr added
+      dict set changed_cells $name 1
+    } elseif {![route_eco_same_layout [dict get $masters $name] [[$inst getMaster] getName]]} {
+      incr resized
+      dict set changed_cells $name 1
+    } elseif {[dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      dict set changed_cells $name 1
+    }
+  }
+
+  # Destroy the wires of every net whose pins changed or moved
+  set changed_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $connections $name]
+      || [dict get $connections $name] ne [route_eco_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} {
+        break
+      }
+      set changed [dict exists $changed_cells [[$iterm getInst] getName]]
+    }
+    if {$changed} {
+      lappend changed_nets $net
+    }
+  }
+  route_eco_unroute $changed_nets
+  puts "Route ECO: $added cells added, $resized resized,\
+    [expr {[dict size $changed_cells] - $added - $resized}] moved,\
+    [llength $changed_nets] nets to route"
+
+  # Route the changed nets globally
+  log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+
+  # Stop before detailed routing where asked
+  # This tests the stage on a copy of a routed design without the router's memory and hours.
+  if {[env_var_exists_and_non_empty ROUTE_ECO_STOP_BEFORE_ROUTE]} {
+    route_eco_figures "Timing before detailed routing, changed nets estimated"
+    route_eco_electrical "Before detailed routing"
+    write_db $stem-unrouted.odb
+    puts "Route ECO: stopped before detailed routing in round $round, wrote $stem-unrouted.odb"
+    exit
+  }
+
+  # Collect the router's settings as the detailed routing stage does
+  set route_arguments {}
+  append_env_var route_arguments dbProcessNode -db_process_node 1
+  append_env_var route_arguments OR_SEED -or_seed 1
+  append_env_var route_arguments OR_K -or_k 1
+  append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_arguments -verbose 1
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set route_arguments $::env(DETAILED_ROUTE_ARGS)
+  }
+  set drc_report $::env(REPORTS_DIR)/[file tail $stem]_drc.rpt
+  set route_arguments [list -output_drc $drc_report {*}$route_arguments]
+
+  # Route in detail, again after a pin access failure
+  # The router can stop with DRT-1231 (a pin without an access point) on nets that the ECO did not
+  # touch, where an old wire ends on a pin beside a changed cell. Those nets lose their wires too,
+  # and the router runs again, at most three times in all.
+  set access_nets {}
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log ""
+    set route_command [list log_cmd detailed_route {*}$route_arguments]
+    if {![catch {tee -variable route_log $route_command} message]} {
+      break
+    }
+    if {![string match "*DRT-1231*" $message] || $attempt == 3} {
+      error $message $::errorInfo
+    }
+    set failed_nets {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)} "$route_log\n$message"] {
+      if {[string match "PIN/*" $pin]} {
+        set term [$block findBTerm [string range $pin 4 end]]
+      } else {
+        set term [$block findITerm $pin]
+        if {$term eq "NULL"} {
+          set term [$block findITerm [string map {\\ {}} $pin]]
+        }
+      }
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        lappend failed_nets [$term getNet]
+      }
+    }
+    set failed_nets [lsort -unique $failed_nets]
+    if {![llength $failed_nets]} {
+      error "Route ECO: DRT-1231 names no net that could be routed again"
+    }
+    puts "Route ECO: DRT-1231 on [join [lmap net $failed_nets {$net getName}]],\
+      routing again without their wires"
+    route_eco_unroute $failed_nets
+    lappend access_nets {*}$failed_nets
+  }
+
+  # Stop on any routing violation
+  # After the first round the round is dropped instead, and the round before is kept.
+  set violations [drt::detailed_route_num_drvs]
+  puts "Route ECO: $violations routing violations"
+  set routing_fault ""
+  if {$violations > 0} {
+    set routing_fault "detailed routing ended with $violations violations, see $drc_report"
+  } elseif {![design_is_routed]} {
+    set routing_fault "some nets are not routed"
+  }
+  if {$routing_fault ne "" && $round == 1} {
+    route_eco_fail $output $routing_fault
+  }
+  if {$routing_fault ne ""} {
+    puts "Route ECO: in round $round $routing_fault, round $kept is kept"
+    break
+  }
+
+  # Fill the rows again
+  if {[env_var_exists_and_non_empty FILL_CELLS]} {
+    log_cmd filler_placement $::env(FILL_CELLS)
+  }
+  check_placement
+  global_connect
+
+  # Save and time the round's design
+  log_cmd write_db $stem-round$round.odb
+  route_eco_extract $stem-round$round.odb $stem-round$round.spef
+  set after [route_eco_figures "Timing after round $round"]
+  set electrical_after [route_eco_electrical "After round $round"]
+
+  # Keep the round only if it lost nothing against its start
+  set losses [route_eco_losses $round_start $round_electrical $after $electrical_after]
+  if {[llength $losses]} {
+    if {$round == 1} {
+      route_eco_fail $output "timing got worse: [join $losses {, }]"
+    }
+    puts "Route ECO: round $round lost ground ([join $losses {, }]), round $kept is kept"
+    break
+  }
+  set kept $round
+  set kept_figures $after
+  set kept_electrical $electrical_after
+
+  # Stop when clean, or when the round gained nothing
+  set misses [tcl::mathop::+ {*}$electrical_after]
+  set negative 0
+  set gained [expr {$misses < [tcl::mathop::+ {*}$round_electrical]}]
+  foreach corner $::env(CORNERS) {
+    foreach old [dict get $round_start $corner] new [dict get $after $corner] {
+      if {$new < 0} {
+        incr negative
+      }
+      if {min($new, 0.0) > min($old, 0.0) + 0.05} {
+        set gained 1
+      }
+    }
+  }
+  if {!$misses && !$negative} {
+    break
+  }
+  if {!$gained} {
+    puts "Route ECO: round $round gained nothing, no further round"
+    break
+  }
+  set round_start $after
+  set round_electrical $electrical_after
 }
 
-# Stop on any routing violation
-set violations [drt::detailed_route_num_drvs]
-puts "Route ECO: $violations routing violations"
-if {$violations > 0} {
-  route_eco_fail $output "detailed routing ended with $violations violations, see $drc_report"
+# Keep the last good round's design and parasitics
+file rename -force $stem-round$kept.odb $output
+file rename -force $stem-round$kept.spef $stem-after.spef
+for {set round 1} {$round <= $rounds} {incr round} {
+  file delete $stem-round$round.odb $stem-round$round.spef
 }
-if {![design_is_routed]} {
-  route_eco_fail $output "some nets are not routed"
-}
-
-# Fill the rows again
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  log_cmd filler_placement $::env(FILL_CELLS)
-}
-check_placement
-global_connect
-
-# Save and time the patched design
-log_cmd write_db $output
-route_eco_extract $output $stem-after.spef
-set after [route_eco_figures "Timing after the ECO"]
-set electrical_after [route_eco_electrical "After the ECO"]
+puts "Route ECO: kept round $kept"
 
 # Fail when any figure got worse
-# Only the negative part of each slack counts. A check that was met and stays met is no loss.
-set losses {}
-set labels {"setup WNS" "setup TNS" "hold WNS" "hold TNS"}
-foreach corner $::env(CORNERS) {
-  foreach label $labels old [dict get $before $corner] new [dict get $after $corner] {
-    if {min($new, 0.0) < min($old, 0.0) - 0.05} {
-      lappend losses [format "%s %s %.1f to %.1f ps" $corner $label $old $new]
-    }
-  }
-}
-foreach label {"slew misses" "capacitance misses"} old $electrical_before new $electrical_after {
-  if {$new > $old} {
-    lappend losses "$label $old to $new"
-  }
-}
+set losses [route_eco_losses $before $electrical_before $kept_figures $kept_electrical]
 if {[llength $losses]} {
-  route_eco_fail $output "timing got worse: [join $losses {, }]"
+  set failed "[file rootname $output]-failed.odb"
+  file rename -force $output $failed
+  error "Route ECO: timing got worse: [join $losses {, }] (design moved to $failed)"
 }
 puts "Route ECO: done in [expr {[clock seconds] - $eco_start}] s"

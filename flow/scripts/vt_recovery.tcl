@@ -19,7 +19,7 @@ set sdc_file $::env(VT_RECOVERY_SDC)
 set output $::env(VT_RECOVERY_OUTPUT)
 set report_file $::env(VT_RECOVERY_REPORT)
 set margin [vt_setting VT_RECOVERY_MARGIN 10]
-set budget [expr {60 * [vt_setting VT_RECOVERY_MINUTES 20]}]
+set budget [expr {60 * [vt_setting VT_RECOVERY_MINUTES 30]}]
 set platform [vt_setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set spef [dict create slow [vt_setting VT_RECOVERY_SPEF_SLOW ""] fast [vt_setting VT_RECOVERY_SPEF_FAST ""]]
 foreach file [list $input $sdc_file {*}[dict values $spef]] {
@@ -86,40 +86,26 @@ dict for {corner files} $libraries {
 }
 vt_progress "read the libraries of corners [join $corners { and }]"
 
-source $platform/setRC.tcl
-
-# Read the constraints of the built tree
-# The design's own SDC times the ports from the tree's mean arrival only with this flag set, and
-# takes that arrival when it is read. It is therefore read after any SPEF, but ahead of an
-# estimate, which needs the clocks to give clock nets their own layer.
-proc vt_read_sdc {} {
-  set ::clock_tree_built 1
-  read_sdc $::sdc_file
-}
-
 # Annotate the parasitics
-# Swapping a master drops the estimated parasitics of the cell's nets, but not those read
-# from SPEF. The estimate is therefore also written to SPEF, for the passes below.
-set spef_given 0
-foreach file [dict values $spef] {
-  if {$file ne ""} {
-    incr spef_given
-  }
-}
+# The passes time extracted parasitics only. A detail-routed design without SPEF is extracted
+# in a session of its own, with the flow's extraction rules, which hold one model for both
+# corners. A swap between flavours keeps every cell's outline and pins, so the wires and their
+# parasitics stay valid through the passes.
+set spef_given [llength [lsearch -all -not [dict values $spef] ""]]
 if {$spef_given == 1} {
   error "Vt recovery: give SPEF for both corners or for neither"
 }
-# A detail-routed design without SPEF is extracted in a session of its own, with the flow's
-# extraction rules, which hold one model for both corners. A swap between flavours keeps every
-# cell's outline and pins, so the wires and their parasitics stay valid through the passes.
-set routed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
+if {!$spef_given} {
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
   }
-}
-if {!$spef_given && $routed} {
+  if {!$routed} {
+    error "Vt recovery: $input has no routed wires and no SPEF was given"
+  }
   if {[vt_setting RCX_RULES ""] eq ""} {
     error "Vt recovery: the design is routed, but neither SPEF nor RCX_RULES is given"
   }
@@ -137,34 +123,19 @@ if {!$spef_given && $routed} {
   foreach corner $corners {
     dict set spef $corner $extracted
   }
-  set spef_given 2
   set parasitics "SPEF extracted from the routed design"
-  dict for {corner file} $spef {
-    read_spef -corner $corner $file
-  }
-  vt_read_sdc
-} elseif {!$spef_given} {
-  vt_read_sdc
-  if {[grt::have_routes]} {
-    set parasitics "global routing estimate"
-    set estimate_option -global_routing
-  } else {
-    set parasitics "placement estimate"
-    set estimate_option -placement
-  }
-  set scratch [file rootname $output]_estimate
-  estimate_parasitics $estimate_option -spef_file $scratch.spef
-  foreach corner $corners {
-    dict set spef $corner ${scratch}_$corner.spef
-  }
-} elseif {$spef_given == 2} {
+} else {
   set parasitics "SPEF"
-  dict for {corner file} $spef {
-    read_spef -corner $corner $file
-  }
-  vt_read_sdc
 }
-set estimate_after_swap 0
+dict for {corner file} $spef {
+  read_spef -corner $corner $file
+}
+
+# Read the constraints of the built tree
+# The design's own SDC times the ports from the tree's mean arrival only with this flag set, and
+# takes that arrival when it is read, so it is read after the SPEF.
+set ::clock_tree_built 1
+read_sdc $sdc_file
 vt_progress "$input with $parasitics, setup margin $margin ps"
 
 # Find the registers
@@ -307,7 +278,7 @@ proc vt_endpoints {{reference {}} {swaps {}} {batch {}} {partial 0}} {
   set found [dict create]
   set failing [dict create]
   foreach corner $::corners {
-    foreach {check delay floor} [list setup max $::floor_margin hold min 0] {
+    foreach {check delay floor} [list setup max $::margin hold min 0] {
       foreach end [find_timing_paths -path_delay $delay -corner $corner -slack_max $floor \
           -group_path_count 1000000 -endpoint_path_count 1] {
         set key [list $check $corner [get_full_name [$end pin]]]
@@ -332,18 +303,6 @@ proc vt_endpoints {{reference {}} {swaps {}} {batch {}} {partial 0}} {
   return [list $found $failing]
 }
 
-# List the setup slack of the worst endpoints at each corner
-proc vt_worst_setup {} {
-  set found [dict create]
-  foreach corner $::corners {
-    foreach end [find_timing_paths -path_delay max -corner $corner -group_path_count 2000 \
-        -endpoint_path_count 1 -sort_by_slack] {
-      dict set found [list $corner [get_full_name [$end pin]]] [sta::time_sta_ui [$end slack]]
-    }
-  }
-  return $found
-}
-
 # Give cells new masters
 proc vt_apply {changes} {
   foreach change $changes {
@@ -352,9 +311,6 @@ proc vt_apply {changes} {
     if {![$inst swapMaster $master]} {
       error "Vt recovery: cannot give $name the master [$master getName]"
     }
-  }
-  if {$::estimate_after_swap} {
-    estimate_parasitics $::estimate_option
   }
 }
 
@@ -455,13 +411,146 @@ proc vt_enough {names swaps batch deficit} {
   return $chosen
 }
 
-# Take back swaps until every endpoint is at or above its floor
+# List the slew and capacitance misses at each corner
+# The timer's own check gives each pin past its limit with the slack, at one corner at a time.
+proc vt_electrical {} {
+  set misses [dict create]
+  foreach corner $::corners {
+    tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators \
+      -max_count 1000000 -no_line_splits -corner $corner]
+    set check ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^max (slew|capacitance)$} $line -> heading]} {
+        set check $heading
+      } elseif {[regexp {^(\S+)\s+\S+\s+\S+\s+(\S+) \(VIOLATED\)$} $line -> pin slack]} {
+        if {$check eq ""} {
+          error "Vt recovery: cannot read the limit check, at \"$line\""
+        }
+        dict set misses [list $check $corner $pin] $slack
+      }
+    }
+  }
+  return $misses
+}
+
+# Count the slew and capacitance misses of each corner
+proc vt_miss_counts {misses} {
+  set counts [dict create]
+  foreach corner $::corners {
+    foreach check {slew capacitance} {
+      dict set counts $corner $check 0
+    }
+  }
+  foreach key [dict keys $misses] {
+    lassign $key check corner
+    dict set counts $corner $check [expr {[dict get $counts $corner $check] + 1}]
+  }
+  return $counts
+}
+
+# List the misses that are new or worse than at the start
+# A miss that was there at the start may sink by up to 0.5 ps. With no allowance, a trial on
+# p6's ECO result took back three quarters of some batches for misses that no swap near the pin
+# explained.
+proc vt_worse_misses {misses} {
+  set worse [dict create]
+  dict for {key slack} $misses {
+    set floor 0.0
+    set tolerance 0.0
+    if {[dict exists $::electrical_reference $key]} {
+      set floor [dict get $::electrical_reference $key]
+      set tolerance 0.5
+    }
+    if {$slack < $floor - $tolerance} {
+      dict set worse $key [list $slack $floor]
+    }
+  }
+  return $worse
+}
+
+# Find the swapped cells to blame for one slew or capacitance miss
+# A pin's slew and its net's load follow the net's driver and loads, and the driver's input
+# slew. The search starts at the driver, then takes the loads and the drivers of the driver's
+# inputs, and goes on up the fan-in one level at a time to the third, stopping at the first
+# swapped cells, and then takes the whole fan-in cone. The timer prints the hierarchy's names
+# without the database's escapes.
+proc vt_electrical_culprits {pin_name swaps} {
+  set term NULL
+  if {[regexp {^(.+)/([^/]+)$} $pin_name -> inst_name term_name]} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst $inst_name]
+    }
+    if {$inst ne "NULL"} {
+      set term [$inst findITerm $term_name]
+    }
+  } else {
+    set term [$::block findBTerm $pin_name]
+  }
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    return {}
+  }
+  set drivers {}
+  set loads {}
+  foreach iterm [[$term getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set cells $drivers
+  for {set depth 0} {$depth <= 3} {incr depth} {
+    set found {}
+    foreach inst [lsort -unique $cells] {
+      if {[dict exists $swaps [$inst getName]]} {
+        lappend found [$inst getName]
+      }
+    }
+    if {[llength $found]} {
+      return $found
+    }
+    set upstream {}
+    foreach inst $drivers {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+              lappend upstream [$iterm getInst]
+            }
+          }
+        }
+      }
+    }
+    set drivers [lsort -unique $upstream]
+    set cells $drivers
+    if {$depth == 0} {
+      lappend cells {*}$loads
+    }
+  }
+
+  # Blame every swap in the pin's fan-in cone where none is that close
+  set found {}
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin]} {
+    foreach cell [get_fanin -to $pin -flat -only_cells] {
+      set name [[sta::sta_to_db_inst $cell] getName]
+      if {[dict exists $swaps $name]} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+
+# Take back swaps until every endpoint is at or above its floor and no limit check is worse
 # Any swap so far may be blamed, the batch's first, since an endpoint can sink by hundredths
 # of a ps over several batches. The first three rounds take back only enough cells of each
 # failing path for its deficit, later rounds all of them, and from the eleventh round every
 # swap of the batch in the failing endpoints' fan-in. Where nothing is found, the design is
 # timed afresh once, and then half of the batch goes back each round. The whole batch goes
-# back after fifteen rounds, and after 25 the run stops.
+# back after fifteen rounds, and after 25 the run stops. A slew or capacitance miss fails when
+# it is new or worse than at the start.
 proc vt_repair {reference batch} {
   set swaps [dict create]
   dict for {name master} $::original {
@@ -474,11 +563,21 @@ proc vt_repair {reference batch} {
   set retimed 0
   for {set round 1} {1} {incr round} {
     set failing [lindex [vt_endpoints $reference $swaps $batch [expr {$round <= 3}]] 1]
+    set endpoints [dict size $failing]
+    dict for {key slacks} [vt_worse_misses [vt_electrical]] {
+      set names [vt_electrical_culprits [lindex $key 2] $swaps]
+      dict set failing $key $names
+      if {![llength $names]} {
+        vt_progress "  no swapped cell behind the $key miss, [join $slacks { ps against }] ps"
+      }
+    }
+    set status "$endpoints endpoints below their floor and\
+      [expr {[dict size $failing] - $endpoints}] new or worse limit misses"
     if {![dict size $failing]} {
       return $undone
     }
     if {$round > 25} {
-      error "Vt recovery: [dict size $failing] endpoints stay below their floor after 25 rounds"
+      error "Vt recovery: $status after 25 rounds"
     }
     set culprits [dict create]
     foreach names [dict values $failing] {
@@ -487,8 +586,7 @@ proc vt_repair {reference batch} {
       }
     }
     if {(![dict size $culprits] || ![dict size $batch]) && !$retimed} {
-      vt_progress "  round $round, [dict size $failing] endpoints below their floor off any\
-        swapped path, timing afresh"
+      vt_progress "  round $round, $status off any swapped cell, timing afresh"
       vt_retime
       set retimed 1
       continue
@@ -498,7 +596,15 @@ proc vt_repair {reference batch} {
       set names [dict keys $batch]
     } elseif {[dict size $batch] && $round > 10} {
       set cone [dict create]
-      foreach key [dict keys $failing] {
+      dict for {key names} $failing {
+        if {[lindex $key 0] ni {setup hold}} {
+          foreach name $names {
+            if {[dict exists $batch $name]} {
+              dict set cone $name 1
+            }
+          }
+          continue
+        }
         set endpoint [get_pins -quiet [lindex $key 2]]
         if {![llength $endpoint]} {
           set endpoint [get_ports [lindex $key 2]]
@@ -523,38 +629,17 @@ proc vt_repair {reference batch} {
       lappend undone $name
     }
     vt_apply $changes
-    vt_progress "  round $round, [dict size $failing] endpoints below their floor,\
-      [llength $changes] cells taken back"
+    vt_progress "  round $round, $status, [llength $changes] cells taken back"
   }
 }
 
 # Measure the design before recovery
-# Estimated parasitics are measured as estimated, as in the flow's own reports.
-set floor_margin $margin
 set counts_before [vt_count]
 set timing_before [vt_timing]
-set final_reference [lindex [vt_endpoints] 0]
-
-# Switch to the SPEF copy of the estimate
-# The copy carries about 3% less wire capacitance than the estimate. The passes therefore
-# keep the margin plus the most setup slack that the copy adds to any of the worst paths,
-# and the final check goes back to the estimate.
-if {!$spef_given} {
-  set estimated [vt_worst_setup]
-  dict for {corner file} $spef {
-    read_spef -corner $corner $file
-  }
-  file delete {*}[dict values $spef]
-  set copied [vt_worst_setup]
-  set added_slack 0.0
-  dict for {key slack} $estimated {
-    if {[dict exists $copied $key]} {
-      set added_slack [expr {max($added_slack, [dict get $copied $key] - $slack)}]
-    }
-  }
-  set floor_margin [expr {$margin + $added_slack}]
-}
 set reference [lindex [vt_endpoints] 0]
+set electrical_reference [vt_electrical]
+set misses_before [vt_miss_counts $electrical_reference]
+vt_progress "[dict size $electrical_reference] slew and capacitance misses at the start"
 
 # Freeze the fan-in of the endpoints that start below their floor
 # Their floor is their own starting slack, so even the slew or load of a swap beside their
@@ -593,8 +678,8 @@ dict for {name entry} $candidates {
   dict set original $name [[lindex $entry 0] getMaster]
 }
 vt_progress [format "%d endpoint checks start below their floor, setup %.1f ps at slow,\
-  margin in the passes %.1f ps, %d cells frozen in their fan-in, %d candidates left" \
-  [dict size $reference] [dict get $timing_before slow setup_wns] $floor_margin \
+  %d cells frozen in their fan-in, %d candidates left" \
+  [dict size $reference] [dict get $timing_before slow setup_wns] \
   [dict size $frozen] [dict size $candidates]]
 
 # Swap in passes of falling slack thresholds
@@ -606,7 +691,7 @@ set targets [dict create]
 set steps {}
 set out_of_time 0
 foreach extra {50 30 15} {
-  set threshold [expr {round($floor_margin + $extra)}]
+  set threshold [expr {round($margin + $extra)}]
   foreach {from to} $next_flavour {
     if {$out_of_time} {
       break
@@ -653,7 +738,7 @@ foreach extra {50 30 15} {
       foreach entry $ranked {
         lassign $entry name slack
         set path [format %.2f $slack]
-        set allowed [expr {max(1, int(($slack - $floor_margin) / [dict get $swap_cost $from]))}]
+        set allowed [expr {max(1, int(($slack - $margin) / [dict get $swap_cost $from]))}]
         dict incr per_path $path 0
         if {[llength $picked] < $batch_size && [dict get $per_path $path] < $allowed} {
           dict incr per_path $path
@@ -710,16 +795,8 @@ foreach extra {50 30 15} {
   }
 }
 
-set floor_margin_passes $floor_margin
-
 # Check every endpoint once more on fresh timing
-# An estimated design is estimated again after every round of this check.
 set final_start [clock milliseconds]
-set floor_margin $margin
-if {!$spef_given} {
-  estimate_parasitics $estimate_option
-  set estimate_after_swap 1
-}
 vt_retime
 set swaps [dict create]
 dict for {name master} $original {
@@ -727,7 +804,7 @@ dict for {name master} $original {
     dict set swaps $name $master
   }
 }
-set undone [vt_repair $final_reference $swaps]
+set undone [vt_repair $reference $swaps]
 if {[llength $undone]} {
   vt_retime
 }
@@ -738,6 +815,8 @@ vt_progress "final check, [llength $undone] cells taken back"
 # Measure the design after recovery
 set counts_after [vt_count]
 set timing_after [vt_timing]
+set electrical_after [vt_electrical]
+set misses_after [vt_miss_counts $electrical_after]
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # Judge the timing
@@ -753,11 +832,26 @@ foreach corner $corners {
   }
 }
 
+# Judge the slew and capacitance checks
+foreach corner $corners {
+  foreach check {slew capacitance} {
+    set before [dict get $misses_before $corner $check]
+    set after [dict get $misses_after $corner $check]
+    if {$after > $before} {
+      lappend failures "$check misses at $corner went from $before to $after"
+    }
+  }
+}
+set worse [dict size [vt_worse_misses $electrical_after]]
+if {$worse} {
+  lappend failures "$worse slew or capacitance misses are new or worse than at the start"
+}
+
 # Write the report
 set lines {}
 lappend lines "Vt recovery of [$block getName]" ""
 lappend lines "Input: $input" "Constraints: $sdc_file" "Parasitics: $parasitics"
-lappend lines "Setup margin: $margin ps, [format %.1f $floor_margin_passes] ps in the passes"
+lappend lines "Setup margin: $margin ps"
 lappend lines [format "Runtime: %.1f minutes" $minutes] ""
 lappend lines "Cells by flavour. All cells are every netlist cell with the ties, without taps,"
 lappend lines "fillers and decaps. Logic cells leave out the clock network and the ties." ""
@@ -785,6 +879,14 @@ foreach corner $corners {
 lappend lines [format "%-8s %-10s %12.1f %12.1f" slow leakage \
   [expr {1e6 * [dict get $timing_before slow leakage]}] \
   [expr {1e6 * [dict get $timing_after slow leakage]}]]
+lappend lines "" "Pins past their slew or capacitance limit, before and after." ""
+lappend lines [format "%-8s %-12s %10s %10s" corner check before after]
+foreach corner $corners {
+  foreach check {slew capacitance} {
+    lappend lines [format "%-8s %-12s %10d %10d" $corner $check \
+      [dict get $misses_before $corner $check] [dict get $misses_after $corner $check]]
+  }
+}
 lappend lines "" "Passes. A cell is swapped when its worst setup slack exceeds the threshold." ""
 lappend lines [format "%-9s %-14s %10s %8s %8s %11s %8s" threshold swap candidates batches kept \
   "taken back" seconds]
@@ -799,7 +901,8 @@ foreach failure $failures {
   lappend lines "FAIL $failure"
 }
 if {![llength $failures]} {
-  lappend lines "PASS no setup or hold figure at either corner is worse than before and negative"
+  lappend lines "PASS no setup or hold figure at either corner is worse than before and negative,\
+    and no slew or capacitance miss is new or worse"
 }
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
@@ -807,9 +910,9 @@ puts $report [join $lines "\n"]
 close $report
 puts [join $lines "\n"]
 
-# Stop the stage on worse timing
+# Stop the stage on worse timing or limits
 if {[llength $failures]} {
-  error "Vt recovery: timing worse than before, see $report_file"
+  error "Vt recovery: timing or limits worse than before, see $report_file"
 }
 
 # Save the recovered design

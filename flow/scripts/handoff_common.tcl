@@ -42,3 +42,35 @@ proc handoff_text {view} {
   close $channel
   return $text
 }
+
+# Name the clock of a port
+# Chain 15 of the scan ports shifts on the ring clock, as the ring ports do.
+proc handoff_port_clock {port} {
+  if {[string match ring_* $port] || $port in {scan_in[15] scan_out[15]}} {
+    return ring_clk
+  }
+  return clk
+}
+
+# List the arcs that the functional model gives a port
+# The clock pins carry their insertion delay. A reset has only the 1 ns bound of its release,
+# as a setup arc, because its assertion is asynchronous. scan_en and test_mode are held
+# constant in every mode, so they have no arc.
+proc handoff_port_arcs {port direction} {
+  switch -- $port {
+    clk - ring_clk {
+      return [list [list "" min_clock_tree_path] [list "" max_clock_tree_path]]
+    }
+    rst_n - ring_rst_n {
+      return [list [list [handoff_port_clock $port] setup_rising]]
+    }
+    scan_en - test_mode {
+      return {}
+    }
+  }
+  set clock [handoff_port_clock $port]
+  if {$direction eq "output"} {
+    return [list [list $clock rising_edge]]
+  }
+  return [list [list $clock hold_rising] [list $clock setup_rising]]
+}

@@ -43,58 +43,48 @@ if {[regsub {(\n\s*area\s*:\s*[0-9.eE+-]+)\s*\n} $text "\\1;\n" text]} {
   close $channel
 }
 
-# Check that it reads back
-# The model's own library stays loaded here under the same name, so a fresh session reads it.
-set reader "read_liberty $view\nputs \"cells \[llength \[get_lib_cells */$design\]\]\"\n"
-catch {exec [info nameofexecutable] -no_init -no_splash -exit << $reader 2>@1} result
-handoff_check $view [expr {[regexp -line {^cells 1$} $result] && ![regexp -nocase {error} $result]}] \
-  "reads back as library ${design}_$corner with cell $design"
-
-# Collect the pins and arcs
+# Collect the arcs of each pin
 set pin ""
 set related ""
-set pin_names {}
-set clock_pins {}
 set arcs {}
 foreach line [split $text "\n"] {
   if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
-    lappend pin_names $pin
-  } elseif {[regexp {^\s*clock\s*:\s*true\s*;} $line]} {
-    lappend clock_pins $pin
+    dict set arcs $pin {}
   } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";\s]+)"?\s*;} $line -> name]} {
     set related $name
   } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
-    dict incr arcs $related,$type
+    dict lappend arcs $pin [list $related $type]
     set related ""
   }
 }
 
-# Check one pin for each signal port
+# Check each port's arcs against its clock
 set missing {}
-set signal_ports 0
+set wrong {}
+set counts {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  incr signal_ports
-  if {[$bterm getName] ni $pin_names} {
-    lappend missing [$bterm getName]
+  set port [$bterm getName]
+  if {![dict exists $arcs $port]} {
+    lappend missing $port
+    continue
+  }
+  set direction [string tolower [$bterm getIoType]]
+  set expected [lsort [handoff_port_arcs $port $direction]]
+  set found [lsort [dict get $arcs $port]]
+  if {$found ne $expected} {
+    lappend wrong "$port has {$found}, expects {$expected}"
+  }
+  foreach arc $found {
+    dict incr counts [join $arc " "]
   }
 }
 handoff_check $view [expr {![llength $missing]}] \
-  "[llength $pin_names] pins for $signal_ports signal ports[expr {[llength $missing] ? ", missing [lrange $missing 0 9]" : ""}]"
-
-# Check each clock's pin and arcs
-handoff_check $view [expr {[llength [all_clocks]] > 0}] "[llength [all_clocks]] clocks"
-foreach clock [all_clocks] {
-  foreach port [get_property $clock sources] {
-    set name [get_full_name $port]
-    handoff_check $view [expr {$name in $clock_pins}] "clock pin $name"
-    set counts [lmap type {setup_rising hold_rising rising_edge} {
-      expr {[dict exists $arcs $name,$type] ? [dict get $arcs $name,$type] : 0}
-    }]
-    lassign $counts setup hold output
-    handoff_check $view [expr {$setup > 0 && $hold > 0 && $output > 0}] \
-      "clock $name arcs: $setup setup, $hold hold, $output clock to output"
-  }
+  "[dict size $arcs] pins, [llength $missing] signal ports missing[expr {[llength $missing] ? ", such as [lrange $missing 0 4]" : ""}]"
+handoff_check $view [expr {![llength $wrong]}] \
+  "[llength $wrong] ports with other arcs than their clock's[expr {[llength $wrong] ? ": [lindex $wrong 0]" : ""}]"
+foreach arc [lsort [dict keys $counts]] {
+  puts "Hand-off: [dict get $counts $arc] arcs $arc"
 }

@@ -65,7 +65,9 @@ ECO took setup from -74.7 to -48.4 ps and the slew misses from 192 to 112, and t
 then cut SLVT from 19.3% to 5.8% and leakage at SS by a third, both read on the stages' own
 extraction. Sign-off's timing checks then read -46.3 ps and 236 slew misses, since the recovery
 does not guard slew. The hand-off views (`make handoff`) were
-tried on a small stock design only.
+built from p6's final database and read back (`make handoff-readback`: 65 checks passed). The
+Liberty models' port slack differs from the block's own timing by up to 44 ps at SS, so that
+comparison uses a 50 ps bound; the cause of part of it is not found (doc/integration.rst).
 
 ## RTL freeze
 

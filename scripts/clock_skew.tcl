@@ -25,16 +25,24 @@ if {$root_loads > 50} {
   skew_fail "clk drives $root_loads pins straight from its port, so [file tail $database] has no clock tree"
 }
 
-# Take the extracted parasitics when the flow wrote them, else estimate them
+# Take the extracted parasitics when the flow wrote them, else estimate them from global routes
+# The placement estimate read the port registers at most 46.7 ps from the mean on run p6's tree,
+# and routing gave 97.3 ps, because it misses the router's detours and layers. Global routes of
+# the same tree gave 93.0 ps. A database without routes is routed here, which takes about as
+# long as the flow's global route.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef [file rootname $database].spef
 if {[file exists $spef]} {
   read_spef $spef
   set parasitics "extracted ([file tail $spef])"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the database's global routes"
 } else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "estimated from placement, clock wires on M5"
+  set route_start [clock seconds]
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routes made here in [expr {[clock seconds] - $route_start}] s"
 }
 
 # Read the constraints on the built tree
@@ -143,6 +151,7 @@ puts [format "%-6s %-9s %-24s %6s %8s %8s %8s %8s %9s" corner clock group sinks 
   "max ps" "skew ps" "off mean"]
 set failures {}
 set summary {}
+set port_lines {}
 foreach corner $corners {
   foreach clock {clk ring_clk} {
     set groups {}
@@ -182,6 +191,22 @@ foreach corner $corners {
       [tcl::mathfunc::max {*}$register_times] \
       [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
 
+    # Name the port register furthest from the mean
+    if {[dict exists $groups ports]} {
+      set over 0
+      set worst {}
+      foreach entry [dict get $groups ports] {
+        lassign $entry pin latency
+        set off [expr {$latency - $mean}]
+        incr over [expr {abs($off) > $limit}]
+        if {$worst eq {} || abs($off) > abs([lindex $worst 1])} {
+          set worst [list $pin $off]
+        }
+      }
+      lappend port_lines [format "Clock skew: %s port registers at %s up to %+.1f ps off the mean (%s), %d of %d over %.1f ps" \
+        $clock $corner [lindex $worst 1] [lindex $worst 0] $over [llength [dict get $groups ports]] $limit]
+    }
+
     # Hold each macro's clock pin near the registers' mean arrival
     if {[dict exists $groups macros]} {
       foreach entry [lsort -index 0 [dict get $groups macros]] {
@@ -197,6 +222,8 @@ foreach corner $corners {
     }
   }
 }
+
+puts [join $port_lines "\n"]
 
 # Judge the macros against the port skew limit
 foreach corner $corners {

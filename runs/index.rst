@@ -164,3 +164,14 @@ leaves out the macros (4,307 um2).
      - 
      - 
      - `p8 <p8_hold_margin.rst>`_
+   * - p9
+     - 268a0f4
+     - global route; detailed routing and later stages in progress (record)
+     - 92,999 synthesized, 95,310 placed, 100,230 at global route
+     - +18.5 (placed), no miss (tree), +0.02 (global route)
+     - 0 (placed), 0 (global route)
+     - +10.0 after the tree (2,843 hold buffers), +10.0 at global route (367 more)
+     - 6 extra iterations, none at global route
+     - 
+     - 
+     - `p9 <p9_port_balance.rst>`_

@@ -1,0 +1,114 @@
+p9: port registers balanced on global routes, test_mode buffered
+===============================================================
+
+The whole design was rebuilt from an empty build folder at commit 268a0f4, at ten threads to
+global route and twelve from detailed routing on. The commit adds to p8's flow the clock-tree
+step that balances the port registers and the macros' clock pins on global routes, and the
+input buffer on ``test_mode``; the SDC is the committed one, without p8's hold exception on
+``scan_en``. Synthesis and placement gave the same figures as p8 (same netlist, same placed
+slack and cell count), so the differences below come from the tree step on.
+
+Placement
+---------
+
+Synthesis took 5 minutes, the floorplan 3 and placement 49 (ten threads)::
+
+    floorplan__design__instance__count: 92709
+    globalplace__timing__setup__ws: 12.1564
+    detailedplace__timing__setup__ws: 18.4521
+    detailedplace__timing__setup__tns: 0
+    detailedplace__design__instance__count: 95310
+    detailedplace__design__instance__utilization: 0.509639
+
+Clock tree
+----------
+
+The tree step took 16 minutes, of which 8.4 went to balancing. The offsets are measured as
+sign-off measures them: each clock pin's latency midway between its early and late arrival,
+against the mean of its clock's registers, at both corners of the flow. With placement
+parasitics the port registers read -19.8 to +31.7 ps at the slow corner; on global routes of
+the same tree (109 s) they read -13.1 to +40.1 ps, and the macros' clock pins up to +50.0 ps.
+Four rounds then moved 13 groups, built one trunk buffer on the south strip and took back the
+moves that did not help::
+
+    Clock tree: 764 port registers, 16 macro clock pins
+    Clock tree: port registers (global routes) from -13.1 to +40.1 ps of the mean at the slow corner, 0 over 50 ps
+    Clock tree: macro clock pins (global routes) from -4.3 to +50.0 ps of the mean at the slow corner, 0 over 50 ps
+    ...
+    Clock tree: port registers (global routes) from -27.1 to +16.4 ps of the mean at the slow corner, 0 over 50 ps
+    Clock tree: port registers (global routes) from -22.4 to +11.0 ps of the mean at the fast corner, 0 over 50 ps
+    Clock tree: macro clock pins (global routes) from -17.2 to +9.2 ps of the mean at the slow corner, 0 over 50 ps
+    Clock tree: macro clock pins (global routes) from -13.5 to +1.7 ps of the mean at the fast corner, 0 over 50 ps
+
+``test_mode`` got its buffer at the south edge::
+
+    Clock tree: test_mode buffered by input_test_mode14258 at (82.48, 2.08), driving 4 pins
+
+Repair found no setup miss with placement parasitics and reached the 10 ps hold margin with
+2,843 hold buffers for 1,558 endpoints (p8: 3,432 for 1,570)::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 1558 endpoints with hold violations.
+        final |       0 |    2843 |            0 |    +1.2% |  10.005 |   0.000 | decoder/path_llrs[3].macro/macro/wdata_in[7]
+
+Global route
+------------
+
+Global routing needed 6 extra iterations and ended with no overflow (M2 at 50.6%, M3 41.1%).
+The setup repair on global-route parasitics started at -75.3 ps on 429 endpoints, the worst
+again at the path macros' ``wmask_in`` of ``decoder/path_llrs[3]``, and ended at +0.02 ps after
+resizing 86 cells; the hold repair inserted 367 buffers. The stage took 39 minutes::
+
+    globalroute__timing__setup__ws: 0.0157652
+    globalroute__timing__setup__tns: 0
+    globalroute__timing__hold__ws: 10.0021
+    globalroute__timing__drv__max_slew: 0
+    globalroute__timing__drv__max_cap: 0
+    globalroute__design__instance__count: 100230
+    globalroute__design__instance__utilization: 0.532447
+
+The design carries 3,210 hold buffers in all (p8: 3,762 at the same stage; p7: 11,393).
+
+Detailed route
+--------------
+
+Detailed routing at twelve threads took 1 hour 48 minutes (peak 37.0 GB) and ended with no
+violation after seven passes (40,030, 6,342, 5,118, 264, 14, 3, 0) and no antenna violation;
+769,881 um of wire. p7, on a database with 11,389 hold buffers, stood at 5,810 in its third
+pass when it was stopped.
+
+Timing ECO on the routed design
+-------------------------------
+
+The ECO stage extracted the routed design in a session of its own and timed it at both corners
+with the committed SDC (5% derate, 30 ps setup uncertainty)::
+
+    Timing before the ECO (ps)
+    corner    setup WNS    setup TNS   hold WNS     hold TNS
+    slow          -25.9       -564.4       22.5          0.0
+    fast          215.3          0.0        3.6          0.0
+    Before the ECO: 63 slew and 0 capacitance misses
+
+p6 had read -74.7 ps and 192 slew misses at this point. The round's repair buffered the 15 nets
+with slew misses on the wire estimate scaled 2.35 times (25 buffers, 2 cells resized), resized
+24 cells for setup (ending its pass at +0.5 ps on the estimate) and added one hold buffer.
+The changed nets were routed in detail (four passes, 1,354 to 0 violations), extracted again and
+timed::
+
+    Timing after round 1 (ps)
+    slow            1.6          0.0       23.8          0.0
+    fast          215.1          0.0        5.7          0.0
+    After round 1: 0 slew and 0 capacitance misses
+    Route ECO: kept round 1
+    Route ECO: done in 3893 s
+
+With setup, hold and the electrical limits met after one round, the stage ran no second round.
+It took 65 minutes, most of it in the router's pin access and first passes over the whole design
+(peak 37.9 GB).
+
+Power sources
+-------------
+
+The grid of g1 has more M9 straps than p6's, so signoff/power_sources.toml was written again by
+``make power-sources`` (on this run's tree database, whose grid the later stages keep; the
+sign-off target checks the file against the final database).

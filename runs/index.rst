@@ -166,12 +166,23 @@ leaves out the macros (4,307 um2).
      - `p8 <p8_hold_margin.rst>`_
    * - p9
      - 268a0f4
-     - global route; detailed routing and later stages in progress (record)
+     - whole flow to GDS from an empty build folder, whole sign-off (SIGNOFF FAIL: equiv, rtl and gatesim from one misclocked register)
      - 92,999 synthesized, 95,310 placed, 100,230 at global route
-     - +18.5 (placed), no miss (tree), +0.02 (global route)
-     - 0 (placed), 0 (global route)
-     - +10.0 after the tree (2,843 hold buffers), +10.0 at global route (367 more)
+     - +18.5 (placed), no miss (tree), +0.02 (global route), -25.9 (routed), +1.6 (ECO), +2.0 (Vt recovery); sign-off met
+     - 0 (placed), 0 (global route), -0.56 (routed), 0 (ECO and after)
+     - +10.0 after the tree (2,843 hold buffers), +10.0 at global route (367 more), +6.7 at FF on the final database; sign-off met
      - 6 extra iterations, none at global route
-     - 
-     - 
+     - router 0 after seven passes; sign-off drc, lvs and routing pass
+     - 13,224 (sign-off)
      - `p9 <p9_port_balance.rst>`_
+   * - h9
+     - 37b37f1 scripts on p9's final database
+     - hand-off views and their read-back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `h9 <h9_handoff_views.rst>`_

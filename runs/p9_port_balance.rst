@@ -1,5 +1,5 @@
 p9: port registers balanced on global routes, test_mode buffered
-===============================================================
+================================================================
 
 The whole design was rebuilt from an empty build folder at commit 268a0f4, at ten threads to
 global route and twelve from detailed routing on. The commit adds to p8's flow the clock-tree
@@ -112,3 +112,101 @@ Power sources
 The grid of g1 has more M9 straps than p6's, so signoff/power_sources.toml was written again by
 ``make power-sources`` (on this run's tree database, whose grid the later stages keep; the
 sign-off target checks the file against the final database).
+
+Vt recovery
+-----------
+
+The recovery took 19.7 minutes on its own extraction of the ECO's result, with the 10 ps setup
+margin, and kept every setup, hold, slew and capacitance figure (report
+``5_5_vt_recovery.rpt``, excerpt)::
+
+    group        flavour     before   share     after   share
+    all cells    SLVT         20335   21.4%      4995    5.2%
+    all cells    LVT          22981   24.1%      9374    9.8%
+    all cells    RVT          51894   54.5%     80841   84.9%
+    all cells    total        95210             95210
+
+    corner   figure           before        after
+    slow     setup WNS           1.6          2.0
+    slow     hold WNS           23.4         23.4
+    fast     setup WNS         215.7        204.9
+    fast     hold WNS            5.7          6.7
+    slow     leakage          2880.2       1866.4
+
+    corner   check            before      after
+    slow     slew                  0          0
+    slow     capacitance           0          0
+    fast     slew                  0          0
+    fast     capacitance           0          0
+
+    PASS no setup or hold figure at either corner is worse than before and negative, and no slew or capacitance miss is new or worse
+
+Leakage at SS fell by 35%. The shares meet the targets (SLVT at most 28%, RVT at least 35%).
+
+Final database and sign-off
+---------------------------
+
+The final stage (fill, final report, GDS) took about 10 minutes. ``make signoff`` then checked
+signoff/power_sources.toml against the final database (``PASS: signoff/power_sources.toml
+matches the database``) and ran the whole sign-off at ten jobs. Its check lines::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  size         2 of 2 items passed, 92 s
+    PASS  design       14 of 14 items passed, 99 s
+    PASS  structure    6 of 6 items passed, 101 s
+    PASS  grid         7 of 7 items passed, 113 s
+    PASS  bench        16 of 16 items passed, 215 s
+    PASS  coverage     6 of 6 items passed, 263 s
+    PASS  crossings    6 of 6 items passed, 470 s
+    PASS  macros       15 of 15 items passed, 488 s
+    PASS  parasitics   3 of 3 items passed, 509 s
+    FAIL  electrical   13 of 14 items passed, 509 s
+            fail pending/*: nothing fails under the pending row sidelink_detector:electrical: remove the row
+    FAIL  slack        42 of 43 items passed, 519 s
+            fail pending/*: nothing fails under the pending row sidelink_detector:slack: remove the row
+    PASS  corners      11 of 11 items passed, 528 s
+    FAIL  equiv        5 of 6 items passed, 601 s
+            fail registers: 1 of 12939 registers' next states differ from the synthesised netlist: g_lane[0].lane.square_imag[21]
+    PASS  lvs          7 of 7 items passed, 666 s
+    PASS  power        4 of 4 items passed, 923 s
+    FAIL  ir           2 of 3 items passed, 1383 s
+            fail pending/*: nothing fails under the pending row sidelink_detector:ir: remove the row
+            note: static, with ideal supplies: VDD at the 360 points of power.sources; VSS at the 288 points of power.sources
+    PASS  exceptions   3 of 3 items passed, 1640 s
+    PASS  constrained  19 of 19 items passed, 1640 s
+    FAIL  clocks       16 of 17 items passed, 1640 s
+            fail pending/*: nothing fails under the pending row sidelink_detector:clocks: remove the row
+    PASS  sdc          23 of 23 items passed, 1642 s
+    FAIL  gatesim      18 of 24 items passed, 1756 s
+            fail final/test=backpressure,case=mixed,seed=3: ... PSFCH beat mismatch ...
+    PASS  routing      6 of 6 items passed, 1889 s
+    PASS  drc          3 of 3 items passed, 1934 s
+
+Slack, electrical, clocks and IR drop failed only on their pending rows, which the sign-off
+requires removed once nothing fails under them: every setup, hold, slew, capacitance, port
+skew and drop item passed. The rows are removed.
+
+The equivalence failure is real. In the final database the register
+``g_lane[0].lane/square_imag[21]`` (a scan-chain end, so one of the 764 port registers) is
+clocked by ``clkbuf_port_8``, which hangs under ``clkbuf_trunk_south``, fed from
+``clknet_1_0_0_decoder_clk``: the decoder's gated clock, not lane 0's. The tree step had
+gathered the south strip's stray groups of three branches under one trunk and taken its feed
+from the most common one. The register's combinational cone is the same in the synthesized and
+the final netlists, cell for cell through buffers (455 cells, 16 start points), and the two
+pin swaps of the global-route repair lie in the decoder and keep each cell's function, so the
+clock is the only difference. The rtl check reports the same register against the RTL, and
+the 6 gate-level runs that fail all fail on PSFCH beats, which this lane's correlator feeds.
+
+The tree step now keys each strip's strays by edge and by their branch's root (the net above
+the buffers, at a clock gate or a port), so a trunk only gathers groups of one branch. The
+stage was run again on p9's placement to check the fix (see below); the whole flow from the
+tree has not been run again.
+
+The verdict and figures::
+
+    figures: bench_slot_cycles=7462 bench_candidate_cycles=1377 synth_cells=92999 die_area_um2=34012 core_area_um2=33198 cell_area_um2=13224 wire_length_um=7.6913e+05 power_mw=94.094 period_ns=1 setup_slack_ns=0.002034 hold_slack_ns=0.006657 timed_endpoints=54740 exceptions=11 excepted_endpoints=7617 max_delays_ns=1 die_aspect=1.6
+    SIGNOFF FAIL sidelink_detector (not signed off): 21 passed; failed: gatesim, equiv, ir, slack, clocks, electrical; open: rtl, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The whole run took about five and a half hours from an empty build folder. It was not run with
+``--record``.

@@ -249,6 +249,19 @@ proc sidelink_buffer_feed {inst} {
   return [[$inst findITerm A] getNet]
 }
 
+# Find the root of a leaf's branch, above its buffers
+# A clock gate or an inverter ends the walk, so two leaves share a root only when they are
+# clocked by the same gate.
+proc sidelink_branch_root {net} {
+  while {1} {
+    set feed [sidelink_buffer_feed [sidelink_net_driver $net]]
+    if {$feed eq {} || $feed eq "NULL"} {
+      return [$net getName]
+    }
+    set net $feed
+  }
+}
+
 # Find the net one level below a feed net nearest a point, other than the one named
 proc sidelink_nearest_child {net x y skip} {
   set best {}
@@ -449,20 +462,23 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     set center_y [expr {$sum_y / [llength $members]}]
     set edge [sidelink_edge $center_x $center_y]
     if {$edge ne {} && [dict exists $port_sinks [lindex $members 0]]} {
-      dict lappend strays $edge [list $leaf_name $members $worst $shared $center_x $center_y]
+      dict lappend strays [list $edge [sidelink_branch_root $leaf]] \
+        [list $leaf_name $members $worst $shared $center_x $center_y]
     } else {
       lappend moves [list $leaf_name $members $worst $shared {} $center_x $center_y]
     }
   }
 
   # Gather the port groups off the mean at one edge under a trunk buffer in the strip
+  # Only groups of one branch share a trunk: run p9 hung a lane 0 register under a trunk fed
+  # from the decoder's gated clock, and the equivalence check found its next state changed.
   # A feed from the tree's middle to each group of the east strip crossed the congested decoder
   # column on its own, and a fresh global route put the groups 15 to 25 ps later than the
   # incremental one that had chosen their feeds. One trunk buffer at the strip's centroid takes a
   # single wire from the tree and drives the groups' buffers over short wires. It takes the level
   # of its groups' drivers when they are late, and one level below when they are early.
   set new_trunks {}
-  dict for {edge entries} $strays {
+  dict for {strip entries} $strays {
     set feed_count [dict create]
     set before 0.0
     foreach entry $entries {
@@ -475,7 +491,7 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
         dict incr feed_count [$feed getName]
       }
     }
-    if {[llength $entries] < 2 || [dict exists $trunk_edges $edge] || ![dict size $feed_count]} {
+    if {[llength $entries] < 2 || [dict exists $trunk_edges $strip] || ![dict size $feed_count]} {
       foreach entry $entries {
         lassign $entry leaf_name members worst shared center_x center_y
         lappend moves [list $leaf_name $members $worst $shared {} $center_x $center_y]
@@ -489,7 +505,7 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
         set tap $above
       }
     }
-    lappend new_trunks [list $edge $entries $tap $before]
+    lappend new_trunks [list $strip $entries $tap $before]
   }
 
   # Choose each leaf or trunk move's new feed
@@ -537,7 +553,7 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
       }
     }
     foreach entry $new_trunks {
-      lassign $entry edge strays_at_edge tap before
+      lassign $entry strip strays_at_edge tap before
       set sum_x 0
       set sum_y 0
       set all_members {}
@@ -551,7 +567,7 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
       }
       set center_x [expr {$sum_x / [llength $all_members]}]
       set center_y [expr {$sum_y / [llength $all_members]}]
-      set name "clkbuf_trunk_$edge"
+      set name "clkbuf_trunk_[lindex $strip 0]_[dict size $trunk_edges]"
       set trunk [odb::dbInst_create $block $::sidelink_tree_master $name]
       $trunk setLocation $center_x $center_y
       $trunk setPlacementStatus PLACED
@@ -560,7 +576,7 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
       [$trunk findITerm A] connect $tap
       [$trunk findITerm Y] connect $trunk_net
       dict set trunks [$trunk_net getName] 1
-      dict set trunk_edges $edge 1
+      dict set trunk_edges $strip 1
       foreach stray $strays_at_edge {
         lassign $stray leaf_name members worst shared leaf_x leaf_y
         set leaf_driver [sidelink_net_driver [$block findNet $leaf_name]]

@@ -210,3 +210,51 @@ The verdict and figures::
 
 The whole run took about five and a half hours from an empty build folder. It was not run with
 ``--record``.
+
+Sign-off figures by mode and corner (from the sign-off's report; slacks in ps, no TNS since no
+endpoint misses)::
+
+    mode   corner   setup    hold   port skew clk / ring_clk   worst slew (limit 320)
+    func   SS         2.0    22.7   27.3 / 5.7                 319.5 (decoder/llr/_32491_/A2)
+    func   TT       138.4    14.3   23.3 / 4.8                 303.2
+    func   FF       205.2     6.7   21.2 / 4.3                 304.9
+    shift  SS        95.0    22.7   27.3 / 5.7                 319.5
+    shift  TT       383.4    14.3   23.3 / 4.8                 303.2
+    shift  FF       524.0     6.7   21.2 / 4.3                 304.9
+
+No pin is over its slew or capacitance limit in either mode at any corner, and every port
+meets logic through a buffer (``port_buffers``, which ``test_mode`` had failed before it got
+one). The worst setup path at SS runs from ``decoder/path_manager/group_parent[59]`` to
+``decoder/llr/bit_pair[49]``, the path class that the LLR field's placement probes named.
+Static IR drop with the bump feed points: VDD 1.07% (7.52 mV at ``decoder/path_llrs[3]``),
+VSS 1.51% (10.5 mV at ``decoder/path_llrs[2]``), against 2% (p6: 2.18% and 3.68%). Power
+94.1 mW at TT on the benches' workload.
+
+Tree step with the fix, on p9's placement
+-----------------------------------------
+
+The tree stage with the fixed cts_repair.tcl was run on p9's placed database in a folder of its
+own, up to the saved tree (``4_1_tree.odb``); its repair was not run. The balancing built one
+trunk on the south strip, for the decoder's groups only, and moved lane 0's group on its own
+buffer::
+
+    Clock tree: clkbuf_trunk_south_0 fed from clknet_3_2_0_decoder_clk for 4 port registers, +31.4 to +7.6 ps from the mean
+    Clock tree: port registers (global routes) from -24.9 to +11.1 ps of the mean at the slow corner, 0 over 50 ps
+    Clock tree: port registers (global routes) from -20.4 to +11.5 ps of the mean at the fast corner, 0 over 50 ps
+    Clock tree: macro clock pins (global routes) from -16.4 to +10.0 ps of the mean at the slow corner, 0 over 50 ps
+
+A comparison of each clock pin's branch root (the net above its buffers) between the placed
+database and the tree, made outside the repository on netlist dumps of both, found 1 of 12,957
+clock pins on another branch in p9's final database (``g_lane[0].lane/square_imag[21]/CLK``,
+``lane_clk[0]`` to ``decoder_clk``) and none in the fixed tree. That comparison is not part of
+the flow; equivalence in the sign-off remains the check.
+
+Own checks
+----------
+
+``make signoff`` ran the project's own scripts after the sign-off, on the final database::
+
+    PASS scan shift: 16 chains shift their full length, 12933 flops
+    PASS four-state: control outputs known after both resets, pass-through exact
+    PASS vt mix: SLVT 5.2% (at most 28%), RVT 84.9% (at least 35%) of 95210 cells, leakage at SS 2880 to 1866 uW, final, no miss added at SS or FF
+    PASS utilization: die 233.280 x 145.800 um at 1.600:1 east-west as specified, utilization 53.3% (53% at the start)

@@ -41,13 +41,13 @@ under them; the rows are now removed. The run was not made with `--record`, and 
 | Candidate throughput at A = 64 | at most 1,400 cycles | 1,377 cycles | `signoff` bench |
 | Slot latency, back-to-back slots | at most 9,000 cycles | 7,462 (A = 64), 8,231 (A = 140) | `signoff` bench |
 | Size | about 50,000 placed cells | 92,999 synthesized, 95,310 placed, 100,230 at global route (planned size corrected in the specification) | p9 |
-| Outline | 1.6:1, 53% at start | 233.280 x 145.800 um (34,012.2 um2, 1.600), frozen | p9 |
+| Outline | 1.6:1, 53% at start | 233.280 x 145.800 um (34,012.2 um2, 1.600), frozen; 53.3% on the final database | p9, `make utilization` |
 | Macros | ten, R0 or MY | ten, R0 or MY | sign-off macros |
-| Scan | 16 chains | 16 chains by clock branch | p9 |
-| Clock skew | port registers within 5% or 30 ps of the mean | sign-off clocks: pass. Tree step on global routes: port registers -27.1 to +16.4 ps of the mean at SS, -22.4 to +11.0 ps at FF | p9 |
+| Scan | 16 chains | 16 chains by clock branch, all shift their full length in simulation of the final netlist (12,933 flops) | p9, `make scan-shift` |
+| Clock skew | port registers within 5% or 30 ps of the mean | sign-off: port registers on `clk` at most 27.3 ps from the mean at SS, 23.3 at TT, 21.2 at FF (limit 50; p6: 97.3); on `ring_clk` 5.7 ps | p9 |
 | Vt mix after recovery | SLVT at most 28%, RVT at least 35% | 5.2% SLVT, 9.8% LVT, 84.9% RVT of 95,210 cells (21.4% and 54.5% before); leakage at SS 2,880 to 1,866 uW | p9 |
-| Static IR drop | at most 2% per rail | sign-off with the bump feed points (360 on VDD, 288 on VSS): pass | p9 |
-| Slew and capacitance | Liberty and SDC limits | sign-off electrical: pass | p9 |
+| Static IR drop | at most 2% per rail | sign-off with the bump feed points (360 on VDD, 288 on VSS): VDD 1.07%, VSS 1.51% | p9 |
+| Slew and capacitance | Liberty and SDC limits | sign-off: no pin over a limit in either mode at any corner (worst slew 319.5 ps against 320 at SS); every port buffered | p9 |
 | Equivalence | final netlist against synthesis and RTL | 1 register differs from synthesis and from the RTL (`g_lane[0].lane.square_imag[21]`, clocked by the wrong gate); not met | p9 |
 | Gate-level simulation | benches pass on the final netlist | 18 of 24 runs pass, 6 fail on PSFCH beats; not met | p9 |
 | DRC, LVS, routing | clean | sign-off: drc, lvs and routing pass | p9 |

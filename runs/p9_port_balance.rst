@@ -258,3 +258,6 @@ Own checks
     PASS four-state: control outputs known after both resets, pass-through exact
     PASS vt mix: SLVT 5.2% (at most 28%), RVT 84.9% (at least 35%) of 95210 cells, leakage at SS 2880 to 1866 uW, final, no miss added at SS or FF
     PASS utilization: die 233.280 x 145.800 um at 1.600:1 east-west as specified, utilization 53.3% (53% at the start)
+    Clock skew: clk port registers at slow up to -27.3 ps off the mean (decoder/crc_check/crc[39]$_SDFFE_PP1P_/CLK), 0 of 723 over 50.0 ps
+    Clock skew: clk port registers at fast up to -19.3 ps off the mean (decoder/crc_check/crc[39]$_SDFFE_PP1P_/CLK), 0 of 723 over 50.0 ps
+    PASS clock skew: the clock pins of 10 macros within 5% of the period or 30 ps of their clock's mean at slow and fast, worst 17.2 ps

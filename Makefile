@@ -107,6 +107,21 @@ power-sources:
 	  { echo "FAIL: signoff/power_sources.toml differs from the database; copy $(CHECK_BUILD)/power_sources.toml"; exit 1; }
 	@echo "PASS: signoff/power_sources.toml matches the database"
 
+# Clock branches: each register's and macro's clock pin keeps the clock branch root (clock port,
+# gate or inverter output) that it had after placement, through the tree and every later edit.
+CLOCK_ROOTS_ODB ?= 6_final.odb
+clock-roots:
+	@mkdir -p $(CHECK_BUILD)
+	@$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_roots_check.tcl RUN_LOG_NAME_STEM=clock_roots_place \
+	  CLOCK_ROOTS_ODB=$(abspath $(CHECK_RESULTS))/3_place.odb \
+	  CLOCK_ROOTS_OUT=$(abspath $(CHECK_BUILD))/clock_roots_place.txt CLOCK_ROOTS_REFERENCE=
+	@$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_roots_check.tcl RUN_LOG_NAME_STEM=clock_roots \
+	  CLOCK_ROOTS_ODB=$(abspath $(CHECK_RESULTS))/$(CLOCK_ROOTS_ODB) \
+	  CLOCK_ROOTS_OUT=$(abspath $(CHECK_BUILD))/clock_roots.txt \
+	  CLOCK_ROOTS_REFERENCE=$(abspath $(CHECK_BUILD))/clock_roots_place.txt \
+	  || { echo "FAIL: clock pins changed branch in $(CLOCK_ROOTS_ODB)"; exit 1; }
+	@echo "PASS: every clock pin of $(CLOCK_ROOTS_ODB) keeps its branch from placement"
+
 # continuous integration
 # The regression and the flow share the machine: the signoff command's benches on six cores and
 # the flow through global placement on nine. Each step prints its time.
@@ -127,11 +142,11 @@ ci:
 	@$(call CI_TIMED,$(MAKE) --no-print-directory early $(CI_FLOW),early sign-off)
 
 # the whole flow to GDS, the whole sign-off and the own scripts
-OWN_CHECKS = scan-shift four-state vt-mix utilization clock-skew
+OWN_CHECKS = scan-shift four-state vt-mix utilization clock-skew clock-roots
 signoff: final
 	$(MAKE) --no-print-directory power-sources; \
 	  status=$$?; \
-	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	  exit $$status
 

@@ -32,7 +32,7 @@ FLOW_INPUTS_floorplan = $(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/scan_swap.tc
 FLOW_INPUTS_global_place = $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/pin_place.tcl \
   $(FLOW_SCRIPTS)/passthrough_fence.tcl
 FLOW_INPUTS_place =
-FLOW_INPUTS_cts = $(FLOW_SCRIPTS)/cts_prepare.tcl $(FLOW_SCRIPTS)/cts_repair.tcl
+FLOW_INPUTS_cts = $(FLOW_SCRIPTS)/cts_prepare.tcl $(FLOW_SCRIPTS)/cts_repair.tcl $(FLOW_SCRIPTS)/clock_roots.tcl
 FLOW_INPUTS_global_route =
 FLOW_INPUTS_detail_route =
 FLOW_INPUTS_route_eco = $(FLOW_SCRIPTS)/route_eco.tcl

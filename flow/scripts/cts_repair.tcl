@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
 set tree_start [clock seconds]
+source [file join [file dirname [info script]] clock_roots.tcl]
 
 # Tell tree cells from sinks
 proc sidelink_tree_cell {inst} {
@@ -159,6 +160,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SIDELINK_SDC)
 estimate_parasitics -placement
+set clock_roots_before [sidelink_clock_roots]
 
 # Find the registers that launch or capture a port path
 # Sign-off counts every register that an input with a budget reaches, or that reaches such an
@@ -228,37 +230,6 @@ proc sidelink_spread {sinks label} {
     puts [format "Clock tree: %s from %+.1f to %+.1f ps of the mean at the %s corner, %d over %.0f ps" \
       $label [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $corner $over \
       $::sidelink_port_limit]
-  }
-}
-
-# Find the driver of a net
-proc sidelink_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-
-# Find the net that feeds a buffer, or nothing for any other cell
-proc sidelink_buffer_feed {inst} {
-  if {$inst eq {} || ![regexp {^BUF} [[$inst getMaster] getName]]} {
-    return {}
-  }
-  return [[$inst findITerm A] getNet]
-}
-
-# Find the root of a leaf's branch, above its buffers
-# A clock gate or an inverter ends the walk, so two leaves share a root only when they are
-# clocked by the same gate.
-proc sidelink_branch_root {net} {
-  while {1} {
-    set feed [sidelink_buffer_feed [sidelink_net_driver $net]]
-    if {$feed eq {} || $feed eq "NULL"} {
-      return [$net getName]
-    }
-    set net $feed
   }
 }
 
@@ -624,6 +595,9 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 puts "Clock tree: port registers and macros set in [expr {[clock seconds] - $tree_start}] s"
+
+# Stop if balancing moved a clock pin to another branch
+sidelink_check_clock_roots $clock_roots_before [sidelink_clock_roots] "port and macro balancing"
 
 # Save the built tree before repair
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb

@@ -7,10 +7,12 @@ it. The ports, registers and reset rules are defined in the interface document, 
 floorplan, clocking and budgets in the specification. This page adds what you need to place,
 connect, time and test the block in the chip.
 
-Figures marked p6 come from the final database of run p6 (the runs index), which is not signed
-off. Its setup slack, slew, port-register skew and IR drop miss their limits, as the README
-lists. The hand-off read-back writes every such table again from the database that it reads,
-so that they can be replaced from the release run (see Read-back).
+Figures marked p9 come from the final database of run p9 and those marked h9 from the
+hand-off views built from it and read back (both in the runs index). p9 is not signed off: one
+lane register is clocked by the wrong clock gate, as the README lists. The read-back writes
+the tables that change with every layout (view sizes, pin positions, clock insertion delay and
+port slack) from the database that it reads, and the hand-off record of a run holds them in
+full (see Read-back).
 
 Hand-off views
 --------------
@@ -61,8 +63,8 @@ Use the models as follows:
 - They carry no OCV derate. The block's own constraints derate cells and nets by 5% and the
   SRAM macros by 10%, so apply the chip's derate to the model's arcs.
 - Time them with propagated clocks. With an ideal clock, OpenSTA takes the model's clock tree
-  delay out of its setup, hold and output arcs, which moves every port's slack by 230 to
-  436 ps at SS (p6).
+  delay out of its setup, hold and output arcs, which moves every port's slack by the
+  insertion delay, 252 to 332 ps on ``clk`` at SS (h9).
 - Use their clock-to-output arcs for setup only. OpenSTA keeps only the latest output path in
   them, so a neighbour's hold check on a block output is optimistic by the spread between the
   earliest and the latest path (see Port budgets). Check hold at the neighbours with the
@@ -73,7 +75,7 @@ Use the models as follows:
 - The clock and data pins have no driving cell in the model, so its arcs start from an ideal
   edge at the pin. Your driver's delay into the pin's capacitance comes on top. The input
   setup arcs are single values, so they also miss the slower first stage behind a real
-  driver, and read up to 30.5 ps optimistic at SS (p6) behind a ``BUFx2_ASAP7_75t_R``.
+  driver, and read up to 20.3 ps optimistic at SS (h9) behind a ``BUFx2_ASAP7_75t_R``.
 
 Read-back
 ~~~~~~~~~
@@ -144,73 +146,22 @@ Each check was seen to fail once on a damaged copy of its view, read with
        clock lines, or without the driving cell
 
 The read-back writes ``readback/figures.rst`` beside the views, with the tables of this page
-that come from a run: views, pins, clock insertion delay and port slack. The worst path of each
-port group is in ``readback/block_slow.rpt`` and ``readback/block_fast.rpt``, and every pin's
-place in ``readback/pins.txt``. After the release run, run both targets on its database and
-replace the p6 tables below with those of ``figures.rst``.
-
-The views of p6, built with four threads, one session at a time, took these sessions:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Size (MB)
-     - Session (s)
-     - Peak memory (GB)
-   * - ``sidelink_detector.gds``
-     - 165.5
-     - copied
-     - none
-   * - ``sidelink_detector.lef``
-     - 0.12
-     - 20
-     - 0.9
-   * - ``sidelink_detector_slow.lib``
-     - 0.60
-     - 136
-     - 1.8
-   * - ``sidelink_detector_fast.lib``
-     - 0.60
-     - 143
-     - 1.8
-   * - ``sidelink_detector.v``
-     - 19.6
-     - 26
-     - 1.0
-   * - ``sidelink_detector_power.v``
-     - 31.3
-     - 26
-     - 1.1
-   * - ``sidelink_detector_slow.spef``
-     - 198.5
-     - 106
-     - 1.2
-   * - ``sidelink_detector_fast.spef``
-     - 198.5
-     - 126
-     - 1.2
-   * - ``sidelink_detector_func.sdc``
-     - 0.36
-     - 320
-     - 3.0
-   * - ``sidelink_detector_shift.sdc``
-     - 0.36
-     - 182
-     - 2.5
-
-The read-back of p6 passed all 65 checks in about four minutes of sessions, most of it in the
-two block steps (106 s and 105 s, 2.0 GB each).
+that change with every layout: view sizes and build times, read-back steps, pin positions,
+clock insertion delay and port slack. The worst path of each port group is in
+``readback/block_slow.rpt`` and ``readback/block_fast.rpt``, and every pin's place in
+``readback/pins.txt``. The hand-off record of each run in the runs index is that
+``figures.rst`` as written. For h9 the views took 22 minutes of sessions at four threads, one
+session at a time, each under 3 GB, and the read-back passed all 65 checks.
 
 Pins
 ----
 
 All 758 signal pins sit on the die edge. West and east pins are on M4 and north and south pins on
 M5, each 0.024 um wide. Bit k of ``pst_in_data`` and ``pst_out_data`` share one M4 track height,
-so the chip's bus runs straight through. The positions below run along the edge, from the south
-end of the west and east edges and from the west end of the north and south edges. An order of
-"rising" means that the position rises with the bit number, and "mixed" that the pin placer
-chose the order within the group's span. ``pins.txt`` of the read-back lists every pin.
+so the chip's bus runs straight through. The pin placer chooses the positions within each
+edge's span and the order within some groups, so take each pin's position from the
+read-back's ``pins.txt`` or the Pins table of the hand-off record of the run that you
+integrate.
 
 .. list-table::
    :header-rows: 1
@@ -219,109 +170,38 @@ chose the order within the group's span. ``pins.txt`` of the read-back lists eve
      - Bits
      - Edge
      - Layer
-     - Position (um, p6)
-     - Order
-   * - ``s_axis_re_tdata``
-     - 64
+   * - ``s_axis_re_tdata``, ``s_axis_re_tuser``, ``s_axis_re_tlast``, ``s_axis_re_tvalid``,
+       ``s_axis_re_tready``
+     - 64, 3, 1, 1, 1
      - west
      - M4
-     - 120.972 to 138.444
-     - mixed
-   * - ``s_axis_re_tuser``
-     - 3
-     - west
-     - M4
-     - 89.580 to 94.188
-     - falling
-   * - ``s_axis_re_tlast``, ``s_axis_re_tvalid``, ``s_axis_re_tready``
-     - 1 each
-     - west
-     - M4
-     - 94.764, 95.148, 95.436
-     - single
    * - ``pst_in_data``
      - 272
      - west
      - M4
-     - 23.148 to 62.172
-     - rising
    * - ``pst_out_data``
      - 272
      - east
      - M4
-     - 23.148 to 62.172
-     - rising
-   * - ``m_axis_sl_tdata``
-     - 64
+   * - ``m_axis_sl_tdata``, ``m_axis_sl_tlast``, ``m_axis_sl_tready``, ``m_axis_sl_tuser``,
+       ``m_axis_sl_tvalid``
+     - 64, 1, 1, 1, 1
      - north
      - M5
-     - 163.308 to 169.740
-     - mixed
-   * - ``m_axis_sl_tlast``, ``m_axis_sl_tready``, ``m_axis_sl_tuser``, ``m_axis_sl_tvalid``
-     - 1 each
-     - north
-     - M5
-     - 169.356, 169.452, 169.548, 169.644
-     - single
-   * - ``ring_clk``, ``ring_rst_n``, ``ring_out_strobe``
-     - 1 each
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_data``, ``ring_in_strobe``, ``ring_out_data``,
+       ``ring_out_strobe``, ``ring_node_id``
+     - 1, 1, 16, 1, 16, 1, 4
      - south
      - M5
-     - 77.868, 77.964, 78.060
-     - single
-   * - ``ring_out_data``
-     - 16
+   * - ``clk``, ``rst_n``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 1, 1, 16, 16, 1, 1
      - south
      - M5
-     - 78.156 to 79.596
-     - mixed
-   * - ``ring_node_id``
-     - 4
-     - south
-     - M5
-     - 79.692 to 79.980
-     - falling
-   * - ``ring_in_strobe``
-     - 1
-     - south
-     - M5
-     - 80.076
-     - single
-   * - ``ring_in_data``
-     - 16
-     - south
-     - M5
-     - 80.172 to 81.612
-     - mixed
-   * - ``scan_in``, ``scan_out``
-     - 16 each
-     - south
-     - M5
-     - 81.708 to 221.484
-     - mixed
-   * - ``scan_en``
-     - 1
-     - south
-     - M5
-     - 82.956
-     - single
-   * - ``clk``, ``rst_n``
-     - 1 each
-     - south
-     - M5
-     - 116.652, 117.612
-     - single
-   * - ``test_mode``
-     - 1
-     - south
-     - M5
-     - 221.580
-     - single
 
 The supply pins are VDD and VSS, each with its vertical M9 straps and horizontal M8 straps as
-shapes. In p6 the straps are 1.6 um wide and run across the core in VSS and VDD pairs, 2.4 um
-from centre to centre, with a pair every 10.8 um on each layer. That leaves 0.8 um inside a
-pair and 7.6 um between pairs.
+shapes. The straps are 1.9 um wide and run across the core in VDD and VSS pairs, 3.0 um from
+centre to centre, with a pair every 6.0 um on each layer (flow/scripts/pdn.tcl). That leaves
+1.1 um inside a pair and 1.1 um between pairs.
 
 Clocks and resets
 -----------------
@@ -333,10 +213,10 @@ declaring them asynchronous. ``rst_n`` and ``ring_rst_n`` may be asserted at any
 released through a synchronizer inside the block, so you can drive them from any reset
 controller without synchronizing them first.
 
-The clock pins sit on the south edge, ``clk`` at its middle (x = 116.652 um) and ``ring_clk``
-under the store field (x = 77.868 um). They load your tree with 16.6 fF (``clk``) and
-13.8 fF (``ring_clk``) at SS. The block's insertion delay from an ideal edge at the pin, over
-every register:
+The clock pins sit on the south edge, ``clk`` near its middle (x = 116.652 um in h9) and
+``ring_clk`` under the store field (x = 69.324 um in h9). They load your tree with 13.4 fF
+(``clk``) and 9.8 fF (``ring_clk``) at SS (h9, the timing models' pin capacitance). The
+block's insertion delay from an ideal edge at the pin, over every register:
 
 .. list-table::
    :header-rows: 1
@@ -350,44 +230,45 @@ every register:
      - Port reference (ps)
    * - SS
      - ``clk``
-     - 11,755
-     - 234.6
-     - 290.7
-     - 386.8
-     - 293.6
+     - 11,859
+     - 251.9
+     - 278.9
+     - 332.3
+     - 277.8
    * - SS
      - ``ring_clk``
      - 1,078
-     - 129.6
-     - 145.9
-     - 163.5
-     - 145.9
+     - 128.1
+     - 134.4
+     - 141.5
+     - 134.6
    * - FF
      - ``clk``
-     - 11,755
-     - 159.7
-     - 196.0
-     - 285.1
-     - 193.8
+     - 11,859
+     - 164.0
+     - 185.0
+     - 228.0
+     - 185.3
    * - FF
      - ``ring_clk``
      - 1,078
-     - 93.3
-     - 100.9
-     - 115.0
-     - 101.0
+     - 84.2
+     - 89.8
+     - 95.4
+     - 90.0
 
-These are p6 figures from the read-back, each register's latency taken midway between its early
+These are h9 figures from the read-back, each register's latency taken midway between its early
 and late arrival. The ten SRAM macros' clock pins are left out. The block's constraints drive
 every input, the clock pins included, with a ``BUFx2_ASAP7_75t_R``, and with that driver the
-mean at SS reads 359.4 ps on ``clk`` and 208.1 ps on ``ring_clk``, as in sign-off's clock
-check. A driver that weak spends about 65 ps on the pin's load, so drive the clock pins
-strongly. The timing models carry the insertion delay as their ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (230 to 396 ps on a rising ``clk`` at SS).
+port registers' mean at SS reads 337.5 ps on ``clk`` and 182.5 ps on ``ring_clk`` in
+sign-off's clock check (p9). A driver that weak spends tens of picoseconds on the pin's load,
+so drive the clock pins strongly. The timing models carry the insertion delay as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (245 to 342 ps on a rising ``clk``
+at SS in h9).
 
 The port reference is the register that the constraints time the ports from, the one nearest
-the mean at both corners: ``decoder/llr/path[3].node_difference_select[4]$_DFF_P_`` on ``clk``
-and ``ring/registers/frozen_word[18][4]$_SDFFCE_PN0P_`` on ``ring_clk`` in p6. Balance your
+the mean at both corners: ``configuration/core_config_out[608]$_SDFFE_PN0P_`` on ``clk``
+and ``ring/registers/frozen_word[4][5]$_SDFFCE_PN0P_`` on ``ring_clk`` in h9. Balance your
 tree so that the neighbours' registers on each port see their clock edge when the block's port
 reference does, which means that each clock must reach the block's pin about one port
 reference latency before it reaches those registers.
@@ -443,13 +324,13 @@ sooner than the edge. The budgets assume of each neighbour that:
   which the hold slack below shows,
 - it drives each input like a ``BUFx2_ASAP7_75t_R`` and loads each output with 10 fF.
 
-The block's port registers are not all at the reference. In p6 they lie up to 97.3 ps from the
+The block's port registers are not all at the reference. In p9 they lie up to 27.3 ps from the
 mean at SS (sign-off's clock check, 50 ps allowed), so the slack below, not the budget alone,
 says how much of each budget holds.
 
 When you time the block through its model against the clock at its pin, add the port
 reference latency to every input delay and take it from every output delay, as the read-back
-does in its top. Its worst slack of each port group, beside the block's own from
+does in its top. Its worst slack of each port group in h9, beside the block's own from
 the final database with the hand-off SPEF and SDC:
 
 .. list-table::
@@ -465,96 +346,97 @@ the final database with the hand-off SPEF and SDC:
    * - west
      - in
      - 69
-     - 164.8
-     - 238.2
-     - 34.1
-     - 60.3
+     - 252.3
+     - 300.2
+     - 30.4
+     - 56.2
    * - west
      - out
      - 1
-     - 109.3
-     - 110.3
-     - 129.6
-     - 218.6
+     - 144.5
+     - 146.1
+     - 114.8
+     - 211.7
    * - pass-through
      - in
      - 272
-     - 129.7
-     - 193.5
-     - 36.4
-     - 61.8
+     - 226.3
+     - 276.5
+     - 28.3
+     - 52.0
    * - pass-through
      - out
      - 272
-     - 58.3
-     - 39.8
-     - 69.8
-     - 91.4
+     - 258.6
+     - 237.2
+     - 53.7
+     - 75.7
    * - north
      - in
      - 1
-     - -0.1
-     - 58.9
-     - 29.9
-     - 54.9
+     - 20.3
+     - 77.1
+     - 39.5
+     - 67.7
    * - north
      - out
      - 67
-     - 111.1
-     - 87.4
-     - 43.9
-     - 65.1
+     - 70.3
+     - 48.2
+     - 97.0
+     - 121.7
    * - ring
      - in
      - 21
-     - 1,695.6
-     - 1,749.4
-     - 18.8
-     - 32.2
+     - 1,701.7
+     - 1,747.3
+     - 18.5
+     - 30.5
    * - ring
      - out
      - 17
-     - 1,895.3
-     - 1,874.3
-     - 102.8
-     - 128.0
+     - 1,946.9
+     - 1,925.4
+     - 60.5
+     - 82.3
    * - scan (``clk``)
      - in
      - 15
-     - 325.6
-     - 384.4
-     - 27.2
-     - 52.6
+     - 398.5
+     - 446.5
+     - 11.9
+     - 34.6
    * - scan (``clk``)
      - out
      - 15
-     - 351.2
-     - 324.9
-     - 66.3
-     - 92.1
+     - 362.0
+     - 337.8
+     - 44.0
+     - 67.7
    * - scan (``ring_clk``)
      - in
      - 1
-     - 2,490.2
-     - 2,518.2
-     - 29.5
-     - 43.6
+     - 2,508.1
+     - 2,542.0
+     - 23.0
+     - 34.6
    * - scan (``ring_clk``)
      - out
      - 1
-     - 2,330.7
-     - 2,347.3
-     - 147.2
-     - 165.1
+     - 2,445.1
+     - 2,420.8
+     - 99.5
+     - 121.4
 
-The block figures carry the constraints' 5% derate, and the model has none. Against the block
-without derates (in ``figures.rst``, with SS hold and FF setup as well), the model reads input
-setup up to 30.5 ps better at SS (9.8 ps at FF), because its setup arcs assume an ideal edge at
-the pin and miss the slower first stage behind a real driver. It reads output setup up to
-43.6 ps worse at SS (19.8 ps at FF), so its clock-to-output arcs err on the safe side for setup,
-and output hold up to 155.1 ps better at SS (81.7 ps at FF), because it keeps the latest output
-path only. The north input ``m_axis_sl_tready`` has no setup margin left at SS (-0.1 ps) with
-the derate, and every other port meets its budget in p6.
+The block figures carry the constraints' 5% derate, and the model has none (h9). Against the
+block without derates (the hand-off record's Port slack table, with SS hold and FF setup as
+well), the model reads input setup up to 20.3 ps better at SS (8.3 ps at FF), because its
+setup arcs assume an ideal edge at the pin and miss the slower first stage behind a real
+driver. It reads output setup up to 41.0 ps worse at SS (18.7 ps at FF), so its clock-to-output
+arcs err on the safe side for setup, and output hold up to 144.6 ps better at SS (90.4 ps at
+FF), because it keeps the latest output path only. The tightest group is the north input
+``m_axis_sl_tready``, with 20.3 ps of setup slack at SS with the derate, and every port meets
+its budget in h9.
 
 The resets are left out of the comparison, because the block bounds them from the pin with the
 clock latency ignored, which a setup arc cannot state.
@@ -645,7 +527,7 @@ In scan shift, hold ``scan_en`` and ``test_mode`` high and clock both clock pins
 ``test_mode`` also bypasses the two reset synchronizers, so hold ``rst_n`` and ``ring_rst_n``
 high while you shift, as the shift simulation of the final netlist does. Chains 0 to 14 shift
 on ``clk`` and chain 15 on ``ring_clk``, so no chain crosses a clock domain. Each chain runs
-from ``scan_in[n]`` to ``scan_out[n]``, with these lengths in p6 (``make scan-shift``, 12,829
+from ``scan_in[n]`` to ``scan_out[n]``, with these lengths in p9 (``make scan-shift``, 12,933
 scan flops):
 
 .. list-table::
@@ -655,14 +537,14 @@ scan flops):
      - Clock
      - Flops each
      - Output
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``clk``
-     - 783
-     - inverted
-   * - 1, 3, 5, 7, 9, 11, 13, 14
-     - ``clk``
-     - 784
+     - 790
      - not inverted
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``clk``
+     - 791
+     - inverted
    * - 15
      - ``ring_clk``
      - 1,076
@@ -678,14 +560,14 @@ Power
 -----
 
 VDD and VSS enter only through the M9 straps, which the M8 straps, the M7 to M5 straps and the
-M1 and M2 followpin rails below them distribute. p6 has M8 and M9 straps of 1.6 um at a 10.8 um
-pitch per rail. The grid script now committed widens them to 1.9 um at a 6.0 um pitch, which
-has not been through a run. Take the strap positions from the release run's abstract.
+M1 and M2 followpin rails below them distribute. The M8 and M9 straps are 1.9 um wide at a
+6.0 um pitch per rail (see Pins). Take the strap positions from the abstract of the run that
+you integrate.
 
 The block's drop analysis feeds each rail at bumps on its own 50 um grid, with a 16 um pad over
 the M9 mesh. Each pad takes every M9 strap of its rail that it covers, at points 2 um apart
 along the strap (``signoff/power_sources.toml``, generated from the final database by
-``make power-sources``). In p6 that gives these bump centres:
+``make power-sources``). On the block's outline that gives these bump centres:
 
 .. list-table::
    :header-rows: 1
@@ -717,20 +599,19 @@ the chip.
      - Share
      - Where
    * - VDD
-     - 2.18% (p6 sign-off)
+     - 1.07%, 7.52 mV (p9 sign-off)
      - 2%
-     - the two east path macros
+     - the east path macro ``decoder/path_llrs[3]`` at (217.6, 85.2) um
    * - VSS
-     - 3.68% (p6 sign-off)
+     - 1.51%, 10.5 mV (p9 sign-off)
      - 2%
-     - the east edge's output buffers near y = 65 um, 45 um from the nearest VSS bump column
+     - the east path macro ``decoder/path_llrs[2]`` at (217.6, 113.3) um
 
-Both figures are at 96 mW at TT on the testbench's workload, 66 mW of it in the macros. That
-is more than the SRAM power that the requirements give for the analysis (4 mW for each
-``fakeram_256x64``, 2 mW for each ``fakeregfile_128x64`` and 1.5 mW for each
-``fakeregfile_64x64``, 26 mW in all). The p6 block takes more than its share. The committed
-grid read 1.12% and 1.52% on p6's database with the same power and feed points, but has not
-been through a run.
+Both figures are at 94.1 mW at TT on the testbench's workload, 66.0 mW of it in the macros
+(p9). That is more than the SRAM power that the requirements give for the analysis (4 mW for
+each ``fakeram_256x64``, 2 mW for each ``fakeregfile_128x64`` and 1.5 mW for each
+``fakeregfile_64x64``, 26 mW in all), so the drop above errs on the high side where the
+macros draw it.
 
 Routing over the block
 ----------------------
@@ -740,8 +621,7 @@ and M9 hold the block's supply straps and are open between them in the abstract,
 grid tool can join the straps. Continue the chip's M8 and M9 mesh on the block's strap
 positions. The requirements give M8 and M9 to power, and the drop analysis assumes bumps
 over the block at the feed points above, so route chip signals round the block. A wire that
-must cross it can use the 7.6 um gaps between strap pairs (p6), clear of the 16 um pad
-footprints.
+must cross it can use the 1.1 um gaps between straps, clear of the 16 um pad footprints.
 
 Estimates
 ---------
@@ -751,8 +631,8 @@ on that view and are estimates:
 
 - every timing figure on a path that starts or ends at a macro, at every corner, although the
   constraints derate the macros by 10% to cover it,
-- the block's power, 66.0 mW of the 96.0 mW at TT being in the macros, and with it the static
-  drop above,
+- the block's power, 66.0 mW of the 94.1 mW at TT being in the macros (p9), and with it the
+  static drop above,
 - the macros' clock pin latencies in the clock checks.
 
 No port path starts or ends at a macro (the read-back counts them), so the timing models'

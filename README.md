@@ -100,8 +100,8 @@ Icarus Verilog 13 or later (the scan and four-state simulations) and Python 3 wi
 | `make cases` | regenerates the test vectors from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | the flow through detailed placement (build/flow); `cts`, `global_route`, `detail_route`, `route_eco`, `vt_recovery` and `final` go further |
-| `make scan-shift`, `four-state`, `vt-mix`, `utilization`, `clock-skew`, `power-sources` | the project's own checks on a database (`CHECK_RESULTS`) |
-| `make signoff` | the whole flow to GDS, the whole sign-off and the own checks |
+| `make scan-shift`, `four-state`, `vt-mix`, `utilization`, `clock-skew`, `clock-roots`, `power-sources` | the project's own checks on a database (`CHECK_RESULTS`); `clock-roots` fails when any register's or macro's clock pin has left the clock branch (port, gate or inverter output) that it had after placement |
+| `make signoff` | the whole flow to GDS, the whole sign-off and the own checks; `SIGNOFF_ARGS` passes options such as `--record` and `--release` to the sign-off |
 | `make handoff` | the hand-off views from the final database in build/handoff: GDS, abstract LEF, Liberty and SPEF at SS and FF, netlists with and without supply pins, SDC |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep

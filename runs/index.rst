@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run below was made from the commit it names, with the flow in ``flow/`` and the
-constraints in ``constraints/``, at eight threads or fewer. Slacks are at the slow corner
+constraints in ``constraints/``, at eight threads or fewer up to p8 and at ten to twelve from
+p9 on. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV, the specification's uncertainty and scan flops in, from the
 flow's placement estimate of the parasitics. Cell counts leave out tap cells, and the area
 leaves out the macros (4,307 um2).
@@ -186,3 +187,14 @@ leaves out the macros (4,307 um2).
      - 
      - 
      - `h9 <h9_handoff_views.rst>`_
+   * - p10
+     - 3d26fae, clean checkout, empty build folder
+     - release candidate: detailed route clean; routed timing ECO not finished at the end of the session
+     - 92,999 synthesized, 95,310 placed, 100,204 at global route
+     - +18.5 (placed), +0.27 (global route), -35.5 (routed, before the ECO)
+     - 0 (placed), 0 (global route), -0.55 (routed)
+     - +10.0 after the tree (2,860 hold buffers), +10.0 at global route (330 more), +3.9 at FF routed
+     - 6 extra iterations, none at global route
+     - router 0 after nine passes
+     - 
+     - `p10 <p10_release.rst>`_

@@ -17,21 +17,29 @@ run p5.
 
 ## Targets and results
 
-The block is not signed off. Run p9 rebuilt the full-size design from an empty build folder
-(commit 268a0f4 for every flow input) to GDS, and the whole sign-off ran on its final
-database (runs/p9_port_balance.rst). Setup, hold, slew and capacitance, port-register skew and
-IR drop now pass in sign-off. Three items fail from one cause: the clock-tree step's port
-balancing hung one lane 0 register (`g_lane[0].lane.square_imag[21]`) under a trunk buffer fed
-from the decoder's gated clock, so equivalence with synthesis and with the RTL finds its next
-state changed, and 6 of 24 gate-level runs fail on PSFCH beats. The tree step now gathers only
-groups of one clock branch under a trunk (flow/scripts/cts_repair.tcl); that fix has not yet
-been through a full run. Figures name the run that gave them (runs/index.rst) or the check.
+The block is not signed off, and release 1.0 has not been made. Run p9 rebuilt the full-size
+design from an empty build folder (commit 268a0f4 for every flow input) to GDS, and the whole
+sign-off ran on its final database (runs/p9_port_balance.rst). Setup, hold, slew and
+capacitance, port-register skew and IR drop pass in sign-off. Three items fail from one cause:
+the clock-tree step's port balancing hung one lane 0 register (`g_lane[0].lane.square_imag[21]`)
+under a trunk buffer fed from the decoder's gated clock, so equivalence with synthesis and with
+the RTL finds its next state changed, and 6 of 24 gate-level runs fail on PSFCH beats. The
+sign-off verdict of p9: `SIGNOFF FAIL sidelink_detector (not signed off): 21 passed; failed:
+gatesim, equiv, ir, slack, clocks, electrical; open: rtl, record`. ir, slack, clocks and
+electrical failed only because their pending rows were still listed with nothing failing under
+them; those rows are removed.
 
-The sign-off verdict of p9: `SIGNOFF FAIL sidelink_detector (not signed off): 21 passed;
-failed: gatesim, equiv, ir, slack, clocks, electrical; open: rtl, record`. ir, slack, clocks
-and electrical failed only because their pending rows were still listed with nothing failing
-under them; the rows are now removed. The run was not made with `--record`, and no release run
-(`make signoff` from a clean checkout on a release commit, then `--release`) has been made yet.
+The tree step now gathers only groups of one clock branch under a trunk, and stops if any
+register's or macro's clock pin changes branch; `make clock-roots` checks the same on a
+database against its placement, and failed on p9's tree on exactly that register. Run p10
+(runs/p10_release.rst), the release candidate, rebuilds the design with these from a clean
+checkout of commit 3d26fae into an empty build folder, with `--release --record`. It has
+passed the tree step with every one of 12,963 clock pins on its own branch, global routing
+(+0.27 ps, no overflow) and detailed routing (no violation), and its routed timing ECO
+(-35.5 ps and 92 slew misses before the ECO) was still routing when this was written. Its
+sign-off, the record (runs/signoff.csv) and the hand-off views of the release are still to
+come. The table below gives p9's figures. Figures name the run that gave them
+(runs/index.rst) or the check.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|

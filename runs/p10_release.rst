@@ -105,11 +105,13 @@ allows three attempts)::
 
     [ERROR DRT-1231] Pin decoder/write_data\[254\]$_DFF_P_/SE does not have access point
     Route ECO: DRT-1231 on net14060, routing again without their wires
+    [ERROR DRT-1231] Pin g_lane\[1\].lane/magnitude_imag\[12\]$_DFF_P_/D does not have access point
     Route ECO: DRT-1231 on g_lane\[1\].lane/_00024_, routing again without their wires
 
 Each attempt routes the whole design's pin access and first passes again (11 minutes to the
-first stop, 35 to the second, peak 38.6 GB), so the ECO stage had not finished its first round
-after 80 minutes.
+first stop, 35 to the second, peak 38.6 GB). The third attempt stood at 1,690 violations in
+its second pass after 100 minutes of the stage, when the session ended; the run stopped there,
+and its ECO result is not recorded.
 
 Follow-up
 ---------

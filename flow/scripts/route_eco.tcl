@@ -428,8 +428,37 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
 
-  # Destroy the wires of every net whose pins changed or moved
+  # Take the cells beside the changed ones in their rows
+  # A new or moved cell can cover the access point of a neighbour's pin whose old wire stays, and
+  # the router then stops with DRT-1231 after its whole first pass (run p10: twice, 11 and
+  # 35 minutes in). Their nets are routed again with the changed ones.
+  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  set changed_spans [dict create]
+  dict for {name flag} $changed_cells {
+    set box [[$block findInst $name] getBBox]
+    dict lappend changed_spans [$box yMin] \
+      [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+  set neighbours [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![dict exists $changed_spans [$box yMin]] || [dict exists $changed_cells $name]
+        || [[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    foreach span [dict get $changed_spans [$box yMin]] {
+      lassign $span x_min x_max
+      if {[$box xMax] > $x_min && [$box xMin] < $x_max} {
+        dict set neighbours $name 1
+        break
+      }
+    }
+  }
+
+  # Destroy the wires of every net whose pins changed or moved, or that reaches a neighbour
   set changed_nets {}
+  set neighbour_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -443,6 +472,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
       set changed [dict exists $changed_cells [[$iterm getInst] getName]]
     }
+    if {!$changed && [$net getSigType] ni {CLOCK POWER GROUND}} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $neighbours [[$iterm getInst] getName]]} {
+          set changed 1
+          incr neighbour_nets
+          break
+        }
+      }
+    }
     if {$changed} {
       lappend changed_nets $net
     }
@@ -450,7 +488,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   route_eco_unroute $changed_nets
   puts "Route ECO: $added cells added, $resized resized,\
     [expr {[dict size $changed_cells] - $added - $resized}] moved,\
-    [llength $changed_nets] nets to route"
+    [llength $changed_nets] nets to route, $neighbour_nets of them only for\
+    [dict size $neighbours] neighbouring cells"
 
   # Route the changed nets globally
   log_cmd global_route -end_incremental \

@@ -189,7 +189,7 @@ leaves out the macros (4,307 um2).
      - `h9 <h9_handoff_views.rst>`_
    * - p10
      - 3d26fae, clean checkout, empty build folder
-     - release candidate: detailed route clean; routed timing ECO not finished at the end of the session
+     - release candidate: detailed route clean; routed timing ECO ended by an out-of-memory kill in its third routing attempt
      - 92,999 synthesized, 95,310 placed, 100,204 at global route
      - +18.5 (placed), +0.27 (global route), -35.5 (routed, before the ECO)
      - 0 (placed), 0 (global route), -0.55 (routed)

@@ -109,9 +109,12 @@ allows three attempts)::
     Route ECO: DRT-1231 on g_lane\[1\].lane/_00024_, routing again without their wires
 
 Each attempt routes the whole design's pin access and first passes again (11 minutes to the
-first stop, 35 to the second, peak 38.6 GB). The third attempt stood at 1,690 violations in
-its second pass after 100 minutes of the stage, when the session ended; the run stopped there,
-and its ECO result is not recorded.
+first stop, 35 to the second, peak 38.6 GB). The third attempt stood at 1,405 violations in
+its second pass, 105 minutes into the stage, when the kernel's out-of-memory killer stopped its
+OpenROAD session (40.6 GB resident): a dry run of ``make signoff`` in another checkout had
+started the own checks' simulations and OpenROAD sessions beside it, since ``make -n`` still
+runs the recipes that call ``$(MAKE)``. The run ended there with exit status 2, and its ECO
+result is not recorded. The databases up to detailed routing are kept.
 
 Follow-up
 ---------

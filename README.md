@@ -35,8 +35,9 @@ database against its placement, and failed on p9's tree on exactly that register
 (runs/p10_release.rst), the release candidate, rebuilds the design with these from a clean
 checkout of commit 3d26fae into an empty build folder, with `--release --record`. It has
 passed the tree step with every one of 12,963 clock pins on its own branch, global routing
-(+0.27 ps, no overflow) and detailed routing (no violation), and its routed timing ECO
-(-35.5 ps and 92 slew misses before the ECO) was still routing when this was written. Its
+(+0.27 ps, no overflow) and detailed routing (no violation). Its routed timing ECO (-35.5 ps
+and 92 slew misses before the ECO) stopped twice on pins without access points and was then
+ended by an out-of-memory kill in its third routing attempt (runs/p10_release.rst). Its
 sign-off, the record (runs/signoff.csv) and the hand-off views of the release are still to
 come. The table below gives p9's figures. Figures name the run that gave them
 (runs/index.rst) or the check.

@@ -56,17 +56,22 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sidelink_detector/base
 FLOW_SDC = $(FLOW_ROOT)/constraints/sidelink_detector.sdc
 FLOW_RUN_route_eco = RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
   ROUTE_ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ROUTE_ECO_SDC=$(FLOW_SDC) \
-  ROUTE_ECO_OUTPUT=$(FLOW_RESULTS)/5_4_route_eco.odb ROUTE_ECO_ROUNDS=$(ROUTE_ECO_ROUNDS)
+  ROUTE_ECO_OUTPUT=$(FLOW_RESULTS)/5_4_route_eco.odb ROUTE_ECO_ROUNDS=$(ROUTE_ECO_ROUNDS) \
+  ROUTE_ECO_REROUTE=$(ROUTE_ECO_REROUTE)
 FLOW_RUN_vt_recovery = RUN_SCRIPT=$(FLOW_SCRIPTS)/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt_recovery \
   VT_RECOVERY_INPUT=$(FLOW_RESULTS)/5_4_route_eco.odb VT_RECOVERY_SDC=$(FLOW_SDC) \
   VT_RECOVERY_OUTPUT=$(FLOW_RESULTS)/5_route.odb \
   VT_RECOVERY_REPORT=$(FLOW_WORK)/reports/asap7/sidelink_detector/base/5_5_vt_recovery.rpt
 
 # Routing rounds of the timing ECO
-# With none, the ECO only swaps threshold-voltage flavours and keeps every wire. In run p10 the
-# rounds' detailed routing stopped three times with DRT-1231, on pins beside the ECO's cells and
-# on pins that it had not changed, some 40 minutes into each attempt.
-ROUTE_ECO_ROUNDS ?= 0
+# With none, the ECO only swaps threshold-voltage flavours and keeps every wire (release 1.0,
+# run p10: 27 slew misses left, which need buffers). In run p10 the rounds' detailed routing
+# stopped three times with DRT-1231 on pins of nets that the ECO had not changed, the first in
+# the first pass on the same pin whatever the change, so a round now removes every wire and
+# routes the design again from its global routes (ROUTE_ECO_REROUTE = all; "changed" removes
+# only the wires of changed nets and falls back to all after a DRT-1231 stop).
+ROUTE_ECO_ROUNDS ?= 1
+ROUTE_ECO_REROUTE ?= all
 
 # Stage order
 FLOW_PREVIOUS_floorplan = synth

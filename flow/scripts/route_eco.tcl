@@ -156,6 +156,19 @@ proc route_eco_unroute {nets} {
   }
 }
 
+# Destroy the wires of every net but the supplies
+proc route_eco_unroute_all {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  route_eco_unroute $nets
+  puts "Route ECO: the wires of all [llength $nets] nets removed, their global routes kept as\
+    guides"
+}
+
 # Keep a failed result for inspection and stop
 proc route_eco_fail {output reason} {
   set failed "[file rootname $output]-failed.odb"
@@ -245,16 +258,12 @@ proc route_eco_hold_floor {figures} {
   return $floors
 }
 
-set swap_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set swap_masters [$inst getName] [[$inst getMaster] getName]
-}
-set swap_start [clock seconds]
-# The swaps are made here, not by repair_timing: its flavour swaps went through the global
-# router's callback, which crashed without the router's incremental mode (signal 11 in
-# GlobalRouter::addDirtyNet) and with it removed the wires of the 95 nets on the swapped cells.
-# Each pass takes every cell on the worst path to each failing slow-corner endpoint one flavour
-# faster, and the Vt recovery later takes back what is not needed.
+# Take a master one flavour faster
+# The swaps are made by the stage's own passes, not by repair_timing: its flavour swaps went
+# through the global router's callback, which crashed without the router's incremental mode
+# (signal 11 in GlobalRouter::addDirtyNet) and with it removed the wires of the 95 nets on the
+# swapped cells. Each pass takes every cell on the worst path to each failing slow-corner endpoint
+# one flavour faster, and the Vt recovery later takes back what is not needed.
 proc route_eco_faster {master_name} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem flavour]} {
     return ""
@@ -266,104 +275,133 @@ proc route_eco_faster {master_name} {
   }
   return $master
 }
-set setup_corner [lindex $::env(CORNERS) 0]
-set wired_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    lappend wired_nets $net
-  }
-}
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set worst [sta::worst_slack -max -corner $setup_corner]
-  set ends [find_timing_paths -path_delay max -corner $setup_corner -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max 0]
-  if {![llength $ends]} {
-    break
-  }
-  set cells [dict create]
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      if {[[$pin instance] liberty_cell] ne "NULL"} {
-        dict set cells [sta::sta_to_db_inst [$pin instance]] 1
-      }
-    }
-  }
-  set count 0
-  foreach inst [dict keys $cells] {
-    set master [route_eco_faster [[$inst getMaster] getName]]
-    if {$master ne "" && [$inst swapMaster $master]} {
-      incr count
-    }
-  }
-  puts [format "Route ECO: swap pass %d, %d failing endpoints (worst %.1f ps), %d of %d path cells\
-    one flavour faster" $pass [llength $ends] $worst $count [dict size $cells]]
-  if {!$count} {
-    break
-  }
-}
-set driver_swaps 0
-foreach net [route_eco_miss_nets] {
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] eq "CLOCK"} {
-    continue
-  }
-  foreach iterm [$db_net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set inst [$iterm getInst]
-      set master [route_eco_fastest [[$inst getMaster] getName]]
-      if {$master ne "" && [$inst swapMaster $master]} {
-        incr driver_swaps
-      }
-    }
-  }
-}
-puts "Route ECO: $driver_swaps drivers of nets with misses swapped to SLVT"
 
-# Take back swaps on paths that lost hold
-set hold_floors [route_eco_hold_floor $before]
-for {set pass 1} {$pass <= 10} {incr pass} {
-  set reverted 0
-  foreach corner $::env(CORNERS) {
-    set floor [dict get $hold_floors $corner]
-    if {[sta::worst_slack -min -corner $corner] >= $floor} {
+# Run the flavour swaps: faster cells on the failing paths, the fastest drivers on nets with
+# misses, and back where a path lost hold
+# The floors for hold are the figures given, and the stage stops if any routed net loses its
+# wires. The result's figures are returned with its electrical counts.
+proc route_eco_swap_phase {label figures} {
+  set block $::block
+  set swap_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set swap_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set wired_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend wired_nets $net
+    }
+  }
+  set swap_start [clock seconds]
+  set setup_corner [lindex $::env(CORNERS) 0]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set worst [sta::worst_slack -max -corner $setup_corner]
+    set ends [find_timing_paths -path_delay max -corner $setup_corner -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max 0]
+    if {![llength $ends]} {
+      break
+    }
+    set cells [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        if {[[$pin instance] liberty_cell] ne "NULL"} {
+          dict set cells [sta::sta_to_db_inst [$pin instance]] 1
+        }
+      }
+    }
+    set count 0
+    foreach inst [dict keys $cells] {
+      set master [route_eco_faster [[$inst getMaster] getName]]
+      if {$master ne "" && [$inst swapMaster $master]} {
+        incr count
+      }
+    }
+    puts [format "Route ECO: %s swap pass %d, %d failing endpoints (worst %.1f ps), %d of %d path\
+      cells one flavour faster" $label $pass [llength $ends] $worst $count [dict size $cells]]
+    if {!$count} {
+      break
+    }
+  }
+  set driver_swaps 0
+  foreach net [route_eco_miss_nets] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
       continue
     }
-    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max [expr {$floor - 1e-6}]] {
-      foreach pin [[$end path] pins] {
-        if {[[$pin instance] liberty_cell] eq "NULL"} {
-          continue
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set name [$inst getName]
-        set old [dict get $swap_masters $name]
-        if {[[$inst getMaster] getName] ne $old} {
-          $inst swapMaster [[ord::get_db] findMaster $old]
-          incr reverted
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set inst [$iterm getInst]
+        set master [route_eco_fastest [[$inst getMaster] getName]]
+        if {$master ne "" && [$inst swapMaster $master]} {
+          incr driver_swaps
         }
       }
     }
   }
-  if {!$reverted} {
-    break
+  puts "Route ECO: $label, $driver_swaps drivers of nets with misses swapped to SLVT"
+
+  # Take back swaps on paths that lost hold
+  set hold_floors [route_eco_hold_floor $figures]
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set reverted 0
+    foreach corner $::env(CORNERS) {
+      set floor [dict get $hold_floors $corner]
+      if {[sta::worst_slack -min -corner $corner] >= $floor} {
+        continue
+      }
+      foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max [expr {$floor - 1e-6}]] {
+        foreach pin [[$end path] pins] {
+          if {[[$pin instance] liberty_cell] eq "NULL"} {
+            continue
+          }
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          set name [$inst getName]
+          if {![dict exists $swap_masters $name]} {
+            continue
+          }
+          set old [dict get $swap_masters $name]
+          if {[[$inst getMaster] getName] ne $old} {
+            $inst swapMaster [[ord::get_db] findMaster $old]
+            incr reverted
+          }
+        }
+      }
+    }
+    if {!$reverted} {
+      break
+    }
+    puts "Route ECO: $label, $reverted swaps taken back for hold in pass $pass"
   }
-  puts "Route ECO: $reverted swaps taken back for hold in pass $pass"
-}
-set swapped 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne [dict get $swap_masters [$inst getName]]} {
-    incr swapped
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [dict get $swap_masters [$inst getName]]} {
+      incr swapped
+    }
   }
+  set unwired [lmap net $wired_nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+  if {[llength $unwired]} {
+    error "Route ECO: the flavour swaps removed the wires of [llength $unwired] nets, such as\
+      [lrange $unwired 0 4]"
+  }
+  puts "Route ECO: all [llength $wired_nets] routed nets keep their wires"
+  set swap_figures [route_eco_figures "Timing after the $label flavour swaps"]
+  set swap_electrical [route_eco_electrical "After the $label flavour swaps"]
+  puts "Route ECO: $swapped cells of another flavour, in [expr {[clock seconds] - $swap_start}] s"
+  return [list $swap_figures $swap_electrical]
 }
-set unwired [lmap net $wired_nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
-if {[llength $unwired]} {
-  error "Route ECO: the flavour swaps removed the wires of [llength $unwired] nets, such as\
-    [lrange $unwired 0 4]"
+
+# Tell whether a result misses setup or hold at any corner
+proc route_eco_negative {figures} {
+  dict for {corner row} $figures {
+    if {[lindex $row 0] < 0 || [lindex $row 2] < 0} {
+      return 1
+    }
+  }
+  return 0
 }
-puts "Route ECO: all [llength $wired_nets] routed nets keep their wires"
-set swap_figures [route_eco_figures "Timing after the flavour swaps"]
-set swap_electrical [route_eco_electrical "After the flavour swaps"]
-puts "Route ECO: $swapped cells of another flavour, in [expr {[clock seconds] - $swap_start}] s"
+
+lassign [route_eco_swap_phase "first" $before] swap_figures swap_electrical
 set swap_losses [route_eco_losses $before $electrical_before $swap_figures $swap_electrical]
 if {[llength $swap_losses]} {
   error "Route ECO: the flavour swaps lost ground: [join $swap_losses {, }]"
@@ -666,6 +704,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
   log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 
+  # Remove every wire where asked, keeping the global routes as guides
+  # In run p10 the router stopped in its first pass with DRT-1231 on the same pin of an untouched
+  # net in two attempts with different changes, and on two more such pins in later passes, so
+  # the old wires themselves, not the change, carry the fault. Routed again in full from the
+  # guides, the design needs no pin of an old wire.
+  set reroute changed
+  if {[env_var_exists_and_non_empty ROUTE_ECO_REROUTE]} {
+    set reroute $::env(ROUTE_ECO_REROUTE)
+  }
+  if {$reroute ni {changed all}} {
+    error "Route ECO: ROUTE_ECO_REROUTE must be changed or all, not $reroute"
+  }
+  if {$reroute eq "all"} {
+    route_eco_unroute_all
+  }
+
   # Stop before detailed routing where asked
   # This tests the stage on a copy of a routed design without the router's memory and hours.
   if {[env_var_exists_and_non_empty ROUTE_ECO_STOP_BEFORE_ROUTE]} {
@@ -693,42 +747,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set drc_report $::env(REPORTS_DIR)/[file tail $stem]_drc.rpt
   set route_arguments [list -output_drc $drc_report {*}$route_arguments]
 
-  # Route in detail, again after a pin access failure
+  # Route in detail, again in full after a pin access failure
   # The router can stop with DRT-1231 (a pin without an access point) on nets that the ECO did not
-  # touch, where an old wire ends on a pin beside a changed cell. Those nets lose their wires too,
-  # and the router runs again, at most three times in all.
-  set access_nets {}
+  # touch. Removing those nets' wires one at a time found a new such pin in each attempt of run
+  # p10, so after a first stop every wire goes and the design is routed again from its guides.
   for {set attempt 1} {1} {incr attempt} {
     set route_log ""
     set route_command [list log_cmd detailed_route {*}$route_arguments]
     if {![catch {tee -variable route_log $route_command} message]} {
       break
     }
-    if {![string match "*DRT-1231*" $message] || $attempt == 3} {
+    if {![string match "*DRT-1231*" $message] || $reroute eq "all"} {
       error $message $::errorInfo
     }
-    set failed_nets {}
-    foreach {line pin} [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)} "$route_log\n$message"] {
-      if {[string match "PIN/*" $pin]} {
-        set term [$block findBTerm [string range $pin 4 end]]
-      } else {
-        set term [$block findITerm $pin]
-        if {$term eq "NULL"} {
-          set term [$block findITerm [string map {\\ {}} $pin]]
-        }
-      }
-      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-        lappend failed_nets [$term getNet]
-      }
-    }
-    set failed_nets [lsort -unique $failed_nets]
-    if {![llength $failed_nets]} {
-      error "Route ECO: DRT-1231 names no net that could be routed again"
-    }
-    puts "Route ECO: DRT-1231 on [join [lmap net $failed_nets {$net getName}]],\
-      routing again without their wires"
-    route_eco_unroute $failed_nets
-    lappend access_nets {*}$failed_nets
+    puts "Route ECO: [lindex [regexp -inline {DRT-1231\]\s+Pin\s+\S+} "$route_log\n$message"] 0],\
+      routing again with every wire removed"
+    set reroute all
+    route_eco_unroute_all
   }
 
   # Stop on any routing violation
@@ -761,6 +796,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   route_eco_extract $stem-round$round.odb $stem-round$round.spef
   set after [route_eco_figures "Timing after round $round"]
   set electrical_after [route_eco_electrical "After round $round"]
+
+  # Swap flavours again on the round's wires
+  # Routing again moves the slack by some picoseconds either way (run p10: +0.3 ps at global
+  # route, -35.5 ps routed at SS), and the swaps keep the wires and so the round's parasitics.
+  if {[route_eco_negative $after] || [tcl::mathop::+ {*}$electrical_after] > 0} {
+    lassign [route_eco_swap_phase "round $round" $after] after electrical_after
+    log_cmd write_db $stem-round$round.odb
+  }
 
   # Keep the round only if it lost nothing against its start
   set losses [route_eco_losses $round_start $round_electrical $after $electrical_after]

@@ -124,22 +124,22 @@ clock-roots:
 
 # continuous integration
 # The regression and the flow share the machine: the signoff command's benches on six cores and
-# the flow through global placement on nine. Each step prints its time.
+# the flow through global placement on nine, whose checks and early sign-off then run side by
+# side. Each step prints its time.
 # CI's global placement leaves out the timing-driven and routability passes, which took 29 of the
-# flow's 40 minutes: the checks that it feeds (constraints, macros, supplies, floorplan and scan)
-# do not depend on them. It works in a folder of its own.
+# flow's 40 minutes, and the stages' metrics reports: the checks that it feeds (constraints,
+# macros, supplies, floorplan and scan) do not depend on them. It works in a folder of its own.
 CI_SIGNOFF_CORES ?= 6
 CI_FLOW_THREADS ?= 9
 CI_FLOW = FLOW_THREADS=$(CI_FLOW_THREADS) FLOW_WORK=$(CURDIR)/build/ci_flow \
-  FLOW_SETTINGS='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
+  FLOW_SETTINGS='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1'
 CI_TIMED = start=$$(date +%s); $(1); status=$$?; \
   echo "CI: $(2) took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci:
 	@$(call CI_TIMED,$(MAKE) --no-print-directory selftest cases-check,model self-test and vectors)
-	@$(call CI_TIMED,$(MAKE) --no-print-directory -j 2 --output-sync=target regression flow-ci \
-	  SIGNOFF_CORES=$(CI_SIGNOFF_CORES) $(CI_FLOW),regression and flow)
-	@$(call CI_TIMED,$(MAKE) --no-print-directory early $(CI_FLOW),early sign-off)
+	@$(call CI_TIMED,$(MAKE) --no-print-directory -j 3 --output-sync=target regression flow-ci early \
+	  SIGNOFF_CORES=$(CI_SIGNOFF_CORES) $(CI_FLOW),regression with flow and early sign-off)
 
 # the whole flow to GDS, the whole sign-off and the own scripts
 OWN_CHECKS = scan-shift four-state vt-mix utilization clock-skew clock-roots

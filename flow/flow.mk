@@ -123,19 +123,24 @@ FLOW_CHECK_ODB ?= 3_3_place_gp.odb
 
 .PHONY: flow-ci
 flow-ci: global_place
-	@for mode in flow func shift; do \
-	  echo "Flow check: mode $$mode on $(FLOW_CHECK_ODB)"; \
+	@echo "Flow check: modes flow, func and shift, floorplan and scan on $(FLOW_CHECK_ODB)"
+	@pids=""; \
+	for mode in flow func shift; do \
 	  $(FLOW_CHECK) RUN_SCRIPT=$(FLOW_SCRIPTS)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
-	    FLOW_CHECK_MODE=$$mode > /dev/null || { grep -E "^(FAIL|Error)" $(FLOW_LOGS)/ci_checks_$$mode.log; exit 1; }; \
-	  grep -E "^(PASS|FAIL|Checks)" $(FLOW_LOGS)/ci_checks_$$mode.log; \
-	done
+	    FLOW_CHECK_MODE=$$mode > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; \
+	$(FLOW_CHECK) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan > /dev/null 2>&1 & pids="$$pids $$!"; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in ci_checks_flow ci_checks_func ci_checks_shift check_floorplan; do \
+	  echo "Flow check: $$log"; \
+	  grep -E "^(PASS|FAIL|Checks|Floorplan|Error)" $(FLOW_LOGS)/$$log.log || status=1; \
+	done; \
+	exit $$status
 	@echo "Flow check: stage logs"
 	@! grep -HE "\[(WARNING|ERROR) (PDN|STA|ODB)-[0-9]+\].*(not found|unconnected|floating)" \
 	  $(FLOW_LOGS)/2_*.log $(FLOW_LOGS)/3_*.log | grep -v "STA-1111"
-	@echo "Flow check: floorplan and scan"
-	@$(FLOW_CHECK) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan > /dev/null || { grep -E "^(FAIL|Error)" $(FLOW_LOGS)/check_floorplan.log; exit 1; }
-	@grep -E "^(PASS|FAIL|Floorplan)" $(FLOW_LOGS)/check_floorplan.log
 
 # Check the floorplan and scan targets on the legal placement
 .PHONY: flow-check

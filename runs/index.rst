@@ -209,3 +209,25 @@ leaves out the macros (4,307 um2).
      - 
      - 
      - `h10 <h10_handoff_views.rst>`_
+   * - p11
+     - ac561de (flow), stages up to detailed routing reused from p10; sign-off at 076a5af
+     - routed ECO with one routing round routed again in full, Vt recovery, final, whole sign-off with --record (SIGNOFF OPEN: electrical, 4 slew misses at SS on one net); the --release run was stopped with the machine
+     - 95,165 final
+     - +2.5 (ECO flavour swaps), +3.9 (round 1), +4.5 (Vt recovery); sign-off met
+     - 0 (ECO and after)
+     - +23.1 at SS, +5.3 at FF after round 1 (1 hold buffer), +6.3 at FF on the final database; sign-off met
+     - 
+     - router 0 after eight passes; sign-off drc, lvs and routing pass
+     - 13,221 (sign-off)
+     - `p11 <p11_full_reroute_eco.rst>`_
+   * - h11
+     - ac561de on p11's final database
+     - hand-off views of p11 and their read-back (65 of 65 checks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `h11 <h11_handoff_views.rst>`_

@@ -96,6 +96,15 @@ export POST_CTS_TCL = $(SIDELINK_SCRIPTS)/cts_repair.tcl
 # Global route and the route ECO repair hold again on their own parasitics.
 export HOLD_SLACK_MARGIN = 10
 
+# Slew margin
+# Placement and global route repair slew on estimated wires, which fell short of the routed
+# ones: run p10 went from 9 slew misses after global route to 92 on extracted parasitics, its
+# routed ECO needed the wire estimate scaled 2.19 times to repair them, and run p11's last miss
+# was 0.8 ps over 320 ps on a net that the estimate had kept under. The repair before routing
+# aims at 80% of each slew limit, so that routing leaves the nets within it. The routed ECO's
+# repair on the scaled estimate takes the same margin.
+export SLEW_MARGIN = 20
+
 # Routing
 # Signals stay on M2 to M7, so M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2

@@ -231,3 +231,14 @@ leaves out the macros (4,307 um2).
      - 
      - 
      - `h11 <h11_handoff_views.rst>`_
+   * - p12
+     - 56d3f5b, empty build folder, new machine
+     - whole flow to GDS, whole sign-off with --record, then --release: SIGNOFF PASS
+     - 95,310 placed, 100,318 at global route, 95,272 final
+     - +18.5 (placed), 0.0 (global route), -36.1 (routed), +4.2 (ECO swaps), +4.9 (Vt recovery); sign-off +4.9
+     - 0
+     - +3.2 at FF on the final database (3,266 hold buffers); sign-off met
+     - none
+     - router 0 after eight passes; sign-off drc, lvs and routing pass
+     - 13,233 (sign-off)
+     - `p12 <p12_slew_margin.rst>`_

@@ -88,14 +88,15 @@ FLOW_PREVIOUS_final = vt_recovery
 # The inputs are the files that the stage reads, its steps or own script's settings, and the
 # cells that it may not use.
 # The hash file is rewritten only when its content changes, so a stage reruns only when an
-# input's content has changed, whatever the file times say.
+# input's content has changed, whatever the file times say. Paths enter the hash relative to the
+# checkout, so that a build folder kept elsewhere serves a checkout at another path.
 define FLOW_STAGE
 $(FLOW_STAMPS)/$(1).hash: FORCE $(if $(FLOW_PREVIOUS_$(1)),$(FLOW_STAMPS)/$(FLOW_PREVIOUS_$(1)).hash)
 	@mkdir -p $(FLOW_STAMPS)
 	@cat $(FLOW_COMMON) $(FLOW_INPUTS_$(1)) \
 	  $(if $(FLOW_PREVIOUS_$(1)),$(FLOW_STAMPS)/$(FLOW_PREVIOUS_$(1)).hash) \
 	  | sha256sum > $$@.new
-	@echo "$(FLOW_DONT_USE) $(FLOW_STEPS_$(1)) $(FLOW_INPUTS_$(1))$(if $(FLOW_RUN_$(1)), $(FLOW_RUN_$(1)))$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS))" \
+	@echo "$(subst $(FLOW_ROOT)/,,$(FLOW_DONT_USE) $(FLOW_STEPS_$(1)) $(FLOW_INPUTS_$(1))$(if $(FLOW_RUN_$(1)), $(FLOW_RUN_$(1)))$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS)))" \
 	  | sha256sum >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1): inputs changed"; fi
 

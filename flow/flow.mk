@@ -3,7 +3,9 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_ORFS ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 8
+# Threads of every step
+# Placement and routing give the same database again only at the same count, so it stays at 12.
+FLOW_THREADS ?= 12
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/sidelink_detector/base
 

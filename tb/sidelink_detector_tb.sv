@@ -353,6 +353,7 @@ module sidelink_detector_tb;
   longint sci_start_cycle [$];
   int sci_start_slot [$];
   longint worst_slot_cycles = 0;
+  longint record_lags [$];
 
   bit core_checks = 0;
   int core_edges_after_release = 0;
@@ -455,6 +456,8 @@ module sidelink_detector_tb;
         record_stream = 3;
       end
       record_slot = int'(beat[59:48]);
+      if (tlast_cycle[record_slot] >= 0)
+        record_lags.push_back(cycle - tlast_cycle[record_slot]);
       for (int k = 1; k <= 16; k++)
         if (records_left[(record_slot - k) & 4095] > 0) begin
           overtaken_records++;
@@ -1391,6 +1394,64 @@ module sidelink_detector_tb;
     check_counters();
   endtask
 
+  // Each record of the first slot after a core reset starts this many cycles after the slot's
+  // tlast, with no gaps in the RE stream and no back-pressure. The figures were measured on the
+  // frozen RTL and must be measured again after a change to its schedule. The core starts from
+  // the same state after every core reset, so they also hold after a reset that cuts the lanes.
+  localparam int LATENCY_RECORDS = 5;
+  longint latency_lags [LATENCY_RECORDS] = '{281, 1717, 3086, 4455, 5824};
+
+  // First slot after a core reset between slots and after one in mid-correlation
+  task automatic test_reset_latency();
+    longint lags [2][$];
+    load_case("core_reset");
+    if (item_count < 3 || item_kind[0] != ITEM_GROUP || item_kind[1] != ITEM_SLOT || item_kind[2] != ITEM_SLOT) begin
+      error("core_reset vectors: expected a configuration and two slots");
+      finish_fail();
+    end
+    $display("core reset between slots, then the first slot again");
+    assert_core_reset();
+    push_flush_word();
+    repeat (2)
+      @(posedge clk);
+    release_core_reset();
+    wait_words_done(1000);
+    for (int pass = 0; pass < 2; pass++) begin
+      record_lags.delete();
+      play(0, 1);
+      wait_beats_done(60000);
+      lags[pass] = record_lags;
+      foreach (lags[pass][i])
+        $display("pass %0d: record %0d starts %0d cycles after the tlast", pass, i, lags[pass][i]);
+
+      // compare the record timing with the figures
+      if (lags[pass].size() != LATENCY_RECORDS)
+        error($sformatf("pass %0d: %0d records, expected %0d", pass, lags[pass].size(), LATENCY_RECORDS));
+      else
+        for (int i = 0; i < LATENCY_RECORDS; i++)
+          if (lags[pass][i] != latency_lags[i])
+            error($sformatf("pass %0d: record %0d starts %0d cycles after the tlast, expected %0d",
+                            pass, i, lags[pass][i], latency_lags[i]));
+      if (pass == 1)
+        break;
+
+      // cut the next slot while the lanes correlate
+      push_slot(2);
+      wait_words_done(200000);
+      repeat (60)
+        @(posedge clk);
+      $display("core reset 60 cycles after the tlast");
+      assert_core_reset();
+      push_flush_word();
+      repeat (2)
+        @(posedge clk);
+      release_core_reset();
+      wait_words_done(1000);
+    end
+    wait_records_done(60000);
+    check_counters();
+  endtask
+
   // Both resets with test_mode high, each followed by a transfer at edge E1
   task automatic test_test_mode();
     load_case("smallest");
@@ -1872,7 +1933,10 @@ module sidelink_detector_tb;
     case (test_name)
       "workload": test_workload();
       "largest": test_largest();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_reset_latency();
+      end
       "ring_reset": test_ring_reset();
       "registers": test_registers();
       "busy_reset": test_busy_reset();

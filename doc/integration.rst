@@ -7,14 +7,11 @@ it. The ports, registers and reset rules are defined in the interface document, 
 floorplan, clocking and budgets in the specification. This page adds what you need to place,
 connect, time and test the block in the chip.
 
-Figures marked p10 come from the final database of run p10, the release run, and those marked
-h10 from the hand-off views built from it and read back (both in the runs index). p10 is not
-signed off. Its sign-off fails only on slew, with 27 pins over the 320 ps limit at SS (11 at
-TT and FF) and the worst at 353.1 ps on ``decoder/llr/_31049_/A2``, as the README lists. Equivalence with the
-synthesized netlist and with the RTL passes, and so do the gate-level simulations. The read-back
-writes the tables that change with every layout (view sizes, pin positions, clock insertion
-delay and port slack) from the database that it reads, and the hand-off record of a run holds
-them in full (see Read-back).
+Figures marked p13 come from the final database of run p13, which is release 1.1 and passes
+the sign-off with ``--release``, and those marked h13 from the hand-off views built from that
+database and read back (both in the runs index). The read-back writes the tables that change
+with every layout (view sizes, pin positions, clock insertion delay and port slack) from the
+database that it reads, and the hand-off record of a run holds them in full (see Read-back).
 
 Hand-off views
 --------------
@@ -66,7 +63,7 @@ Use the models as follows:
   SRAM macros by 10%, so apply the chip's derate to the model's arcs.
 - Time them with propagated clocks. With an ideal clock, OpenSTA takes the model's clock tree
   delay out of its setup, hold and output arcs, which moves every port's slack by the
-  insertion delay, 222 to 312 ps on ``clk`` at SS (h10).
+  insertion delay, 228 to 311 ps on ``clk`` at SS (h13).
 - Use their clock-to-output arcs for setup only. OpenSTA keeps only the latest output path in
   them, so a neighbour's hold check on a block output is optimistic by the spread between the
   earliest and the latest path (see Port budgets). Check hold at the neighbours with the
@@ -77,7 +74,7 @@ Use the models as follows:
 - The clock and data pins have no driving cell in the model, so its arcs start from an ideal
   edge at the pin. Your driver's delay into the pin's capacitance comes on top. The input
   setup arcs are single values, so they also miss the slower first stage behind a real
-  driver, and read up to 19.8 ps optimistic at SS (h10) behind a ``BUFx2_ASAP7_75t_R``.
+  driver, and read up to 22.6 ps optimistic at SS (h13) behind a ``BUFx2_ASAP7_75t_R``.
 
 Read-back
 ~~~~~~~~~
@@ -152,8 +149,8 @@ that change with every layout: view sizes and build times, read-back steps, pin 
 clock insertion delay and port slack. The worst path of each port group is in
 ``readback/block_slow.rpt`` and ``readback/block_fast.rpt``, and every pin's place in
 ``readback/pins.txt``. The hand-off record of each run in the runs index is that
-``figures.rst`` as written. For h10 the views took 21 minutes of sessions at four threads, one
-session at a time, each under 3 GB, and the read-back passed all 65 checks.
+``figures.rst`` as written. For h13 the views and the read-back took 571 s at three threads,
+one session at a time, each under 3 GB, and the read-back passed all 65 checks.
 
 Pins
 ----
@@ -215,9 +212,9 @@ declaring them asynchronous. ``rst_n`` and ``ring_rst_n`` may be asserted at any
 released through a synchronizer inside the block, so you can drive them from any reset
 controller without synchronizing them first.
 
-The clock pins sit on the south edge, ``clk`` near its middle (x = 116.652 um in h10) and
-``ring_clk`` under the store field (x = 69.324 um in h10). They load your tree with 13.3 fF
-(``clk``) and 9.5 fF (``ring_clk``) at SS (h10, the timing models' pin capacitance). The
+The clock pins sit on the south edge, ``clk`` near its middle (x = 116.652 um in h13) and
+``ring_clk`` under the store field (x = 69.324 um in h13). They load your tree with 13.5 fF
+(``clk``) and 9.7 fF (``ring_clk``) at SS (h13, the timing models' pin capacitance). The
 block's insertion delay from an ideal edge at the pin, over every register:
 
 .. list-table::
@@ -233,44 +230,44 @@ block's insertion delay from an ideal edge at the pin, over every register:
    * - SS
      - ``clk``
      - 11,859
-     - 222.2
-     - 265.1
-     - 311.8
-     - 262.4
+     - 227.5
+     - 266.5
+     - 310.5
+     - 268.5
    * - SS
      - ``ring_clk``
      - 1,078
-     - 127.4
-     - 132.7
-     - 140.2
-     - 132.7
+     - 126.0
+     - 132.9
+     - 142.4
+     - 132.9
    * - FF
      - ``clk``
      - 11,859
-     - 155.0
-     - 179.6
-     - 219.6
-     - 177.7
+     - 159.5
+     - 180.9
+     - 217.9
+     - 180.8
    * - FF
      - ``ring_clk``
      - 1,078
-     - 83.2
-     - 88.3
-     - 94.4
+     - 83.0
      - 88.5
+     - 96.4
+     - 88.4
 
-These are h10 figures from the read-back, each register's latency taken midway between its early
+These are h13 figures from the read-back, each register's latency taken midway between its early
 and late arrival. The ten SRAM macros' clock pins are left out. The block's constraints drive
 every input, the clock pins included, with a ``BUFx2_ASAP7_75t_R``, and with that driver the
-port registers' mean at SS reads 320.4 ps on ``clk`` and 179.7 ps on ``ring_clk`` in
-sign-off's clock check (p10). A driver that weak spends tens of picoseconds on the pin's load,
+port registers' mean at SS reads 322.3 ps on ``clk`` and 180.5 ps on ``ring_clk`` in
+sign-off's clock check (p13). A driver that weak spends tens of picoseconds on the pin's load,
 so drive the clock pins strongly. The timing models carry the insertion delay as their
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (216 to 322 ps on a rising ``clk``
-at SS in h10).
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (221 to 320 ps on a rising ``clk``
+at SS in h13).
 
 The port reference is the register that the constraints time the ports from, the one nearest the
-mean at both corners: ``pst/out_data[77]$_DFF_P_`` on ``clk`` and
-``ring/arrived_data[9]$_SDFF_PN0_`` on ``ring_clk`` in h10. Balance your tree so that the
+mean at both corners: ``g_lane[0].lane/unload_quarter[0]$_DFF_P_`` on ``clk`` and
+``ring/registers/frozen_word[24][4]$_SDFFCE_PN0P_`` on ``ring_clk`` in h13. Balance your tree so that the
 neighbours' registers on each port see their clock edge when the block's port reference does,
 which means that each clock must reach the block's pin about one port reference latency before
 it reaches those registers.
@@ -326,13 +323,13 @@ sooner than the edge. The budgets assume of each neighbour that:
   which the hold slack below shows,
 - it drives each input like a ``BUFx2_ASAP7_75t_R`` and loads each output with 10 fF.
 
-The block's port registers are not all at the reference. In p10 they lie up to 44.8 ps from the
+The block's port registers are not all at the reference. In p13 they lie up to 40.9 ps from the
 mean at SS (sign-off's clock check, 50 ps allowed), so the slack below, not the budget alone,
 says how much of each budget holds.
 
 When you time the block through its model against the clock at its pin, add the port
 reference latency to every input delay and take it from every output delay, as the read-back
-does in its top. Its worst slack of each port group in h10, beside the block's own from
+does in its top. Its worst slack of each port group in h13, beside the block's own from
 the final database with the hand-off SPEF and SDC:
 
 .. list-table::
@@ -348,100 +345,177 @@ the final database with the hand-off SPEF and SDC:
    * - west
      - in
      - 69
-     - 268.9
-     - 314.7
-     - 24.2
-     - 49.2
+     - 256.6
+     - 306.6
+     - 20.0
+     - 46.5
    * - west
      - out
      - 1
-     - 122.5
-     - 126.3
-     - 120.1
-     - 222.8
+     - 126.9
+     - 127.7
+     - 123.7
+     - 224.4
    * - pass-through
      - in
      - 272
-     - 243.8
-     - 292.5
-     - 22.0
-     - 45.1
+     - 246.6
+     - 298.3
+     - 20.1
+     - 44.7
    * - pass-through
      - out
      - 272
-     - 231.5
-     - 212.6
-     - 57.2
-     - 79.7
+     - 222.4
+     - 200.5
+     - 57.1
+     - 78.0
    * - north
      - in
      - 1
-     - 19.7
-     - 76.6
-     - 35.9
-     - 62.9
+     - 14.3
+     - 73.3
+     - 42.7
+     - 72.0
    * - north
      - out
      - 67
-     - 57.4
-     - 37.1
-     - 100.9
-     - 126.6
+     - 64.8
+     - 39.3
+     - 100.0
+     - 123.7
    * - ring
      - in
      - 21
-     - 1,695.6
-     - 1,741.4
-     - 19.7
-     - 31.5
+     - 1,689.0
+     - 1,735.0
+     - 19.6
+     - 31.4
    * - ring
      - out
      - 17
-     - 1,943.9
-     - 1,922.6
-     - 58.7
-     - 79.8
+     - 1,951.8
+     - 1,930.2
+     - 61.0
+     - 82.9
    * - scan (``clk``)
      - in
      - 15
-     - 399.8
-     - 444.9
-     - 13.0
-     - 36.0
+     - 369.1
+     - 419.0
+     - 6.7
+     - 33.3
    * - scan (``clk``)
      - out
      - 15
-     - 346.0
-     - 322.0
-     - 52.7
-     - 74.7
+     - 346.4
+     - 320.8
+     - 49.0
+     - 68.8
    * - scan (``ring_clk``)
      - in
      - 1
-     - 2,503.1
-     - 2,537.9
-     - 25.5
-     - 37.0
+     - 2,507.1
+     - 2,540.6
+     - 23.2
+     - 34.5
    * - scan (``ring_clk``)
      - out
      - 1
-     - 2,445.4
-     - 2,421.1
-     - 98.9
-     - 120.6
+     - 2,453.5
+     - 2,429.0
+     - 94.2
+     - 115.9
 
-The block figures carry the constraints' 5% derate, and the model has none (h10). Against the
+The block figures carry the constraints' 5% derate, and the model has none (h13). Against the
 block without derates (the hand-off record's Port slack table, with SS hold and FF setup as
-well), the model reads input setup up to 19.8 ps better at SS (7.8 ps at FF), because its
+well), the model reads input setup up to 22.6 ps better at SS (9.1 ps at FF), because its
 setup arcs assume an ideal edge at the pin and miss the slower first stage behind a real
-driver. It reads output setup up to 39.8 ps worse at SS (18.3 ps at FF), so its clock-to-output
-arcs err on the safe side for setup, and output hold up to 151.3 ps better at SS (95.9 ps at
-FF), because it keeps the latest output path only. The tightest group is the north input
-``m_axis_sl_tready``, with 19.7 ps of setup slack at SS with the derate, and every port meets
-its budget in h10.
+driver. It reads output setup up to 43.2 ps worse at SS (19.9 ps at FF), so its clock-to-output
+arcs err on the safe side for setup, and output hold up to 145.8 ps better at SS (93.7 ps at
+FF), because it keeps the latest output path only. The tightest group for setup is the north
+input ``m_axis_sl_tready``, with 14.3 ps of slack at SS with the derate, and for hold the
+``clk`` scan inputs, with 6.7 ps at FF. Every port meets its budget in h13.
 
 The resets are left out of the comparison, because the block bounds them from the pin with the
 clock latency ignored, which a setup arc cannot state.
+
+Timing exceptions
+-----------------
+
+The constraints (``constraints/sidelink_detector.sdc``) hold the exceptions below in the
+functional mode (``func``) and in scan shift (``shift``). Every other path of the block is
+timed as a single-cycle path of its clock, and the block has no multicycle path. The endpoint
+counts are those that the sign-off's timing check gives each exception on p13's final database
+at SS. A bound's hold exception covers the same endpoints as the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Endpoints (func / shift)
+     - Reason
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``clk`` to ``ring_clk``, with
+       ``set_false_path -hold``
+     - both
+     - 83 / 83
+     - The clocks are asynchronous. Each crossing is the first flop of a two-flop
+       synchronizer or a register that takes core data only after a synchronized handshake,
+       so it needs a bound on the wire and no hold check.
+   * - The same from ``ring_clk`` to ``clk``
+     - both
+     - 937 / 937
+     - The same, for the configuration that a commit copies into the core.
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``, with
+       ``set_false_path -hold``
+     - both
+     - 6 / 1,761
+     - The resets are asserted at any time and released through the reset synchronizers, so
+       the path to the synchronizers' clear pins gets a bound and no removal check. In shift
+       the bound also covers the bypass into the reset trees, which ``test_mode`` selects.
+   * - ``set_false_path`` from ``rst_n`` and ``ring_rst_n`` to every output
+     - both
+     - 0 / 3
+     - The handshake outputs drop as soon as their domain's reset is asserted, without a
+       clock, and no neighbour samples that edge against the block's clock.
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - ``func``
+     - none
+     - Functional mode runs with scan shift and the reset bypass off.
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - ``shift``
+     - none
+     - Shift runs with every scan flop in shift and the resets under scan control.
+
+In ``func`` the reset bound covers the clear pins of the four synchronizer flops and the two
+bypass gates' inputs, where ``test_mode`` at 0 stops the path. In ``shift`` it covers the flops
+that the reset trees reach through the bypass, and the three handshake outputs, whose false
+path takes precedence. The false path to the outputs covers nothing in ``func``, where the
+bypass is off, and is kept for ``shift``.
+
+The sign-off counts 11 exceptions (the seven path exceptions and the four constants) and 7,617
+excepted endpoints of 54,740 timed. The 7,617 are the sum of the counts above over both modes,
+with each bound and its hold exception counted apart (2,052 in ``func`` and 5,565 in
+``shift``). The 1,020 endpoints of the clock crossings equal in number the crossings that the
+sign-off's crossing check finds and accepts, 5 synchronizer inputs and 1,015 bits of qualified
+data (specification, Clocks, resets and crossings).
+
+Hold margin
+-----------
+
+The worst hold slack inside the block is +3.2 ps at FF in both modes (p13), on a scan
+input path in the LLR field (``decoder/llr/held_32[52]`` to ``decoder/llr/held_32[50]``). At SS
+the worst is +26.2 ps and at TT +13.7 ps. These figures come from the block's own clock tree,
+with the clock pins driven by a ``BUFx2_ASAP7_75t_R``, the 5% derate and 8 ps of hold
+uncertainty.
+
+Flat timing of the chip may lose at most those 3.2 ps on paths inside the block. It can read
+hold inside a block a few picoseconds worse than the block's own analysis, from a slower clock
+edge at the pin, a different common-path credit or a harder derate. Drive ``clk`` with a
+strong buffer, apply the same derate and uncertainty inside the block, and time hold at FF with
+the block's netlist and SPEF. A hold miss inside the block at the chip level needs a hold ECO
+of the block, not a change to the chip's tree.
 
 PSSCH pass-through
 ------------------
@@ -529,7 +603,7 @@ In scan shift, hold ``scan_en`` and ``test_mode`` high and clock both clock pins
 ``test_mode`` also bypasses the two reset synchronizers, so hold ``rst_n`` and ``ring_rst_n``
 high while you shift, as the shift simulation of the final netlist does. Chains 0 to 14 shift
 on ``clk`` and chain 15 on ``ring_clk``, so no chain crosses a clock domain. Each chain runs
-from ``scan_in[n]`` to ``scan_out[n]``, with these lengths in p10 (``make scan-shift``, 12,933
+from ``scan_in[n]`` to ``scan_out[n]``, with these lengths in p13 (``make scan-shift``, 12,933
 scan flops):
 
 .. list-table::
@@ -601,16 +675,16 @@ the chip.
      - Share
      - Where
    * - VDD
-     - 1.07%, 7.52 mV (p10 sign-off)
+     - 1.08%, 7.53 mV (p13 sign-off)
      - 2%
      - the east path macro ``decoder/path_llrs[3]`` at (217.6, 85.2) um
    * - VSS
-     - 1.51%, 10.6 mV (p10 sign-off)
+     - 1.51%, 10.6 mV (p13 sign-off)
      - 2%
      - the east path macro ``decoder/path_llrs[2]`` at (217.6, 113.3) um
 
 Both figures are at 94.2 mW at TT on the testbench's workload, 66.0 mW of it in the macros
-(p10). That is more than the SRAM power that the requirements give for the analysis (4 mW for
+(p13). That is more than the SRAM power that the requirements give for the analysis (4 mW for
 each ``fakeram_256x64``, 2 mW for each ``fakeregfile_128x64`` and 1.5 mW for each
 ``fakeregfile_64x64``, 26 mW in all), so the drop above errs on the high side where the
 macros draw it.
@@ -633,7 +707,7 @@ on that view and are estimates:
 
 - every timing figure on a path that starts or ends at a macro, at every corner, although the
   constraints derate the macros by 10% to cover it,
-- the block's power, 66.0 mW of the 94.2 mW at TT being in the macros (p10), and with it the
+- the block's power, 66.0 mW of the 94.2 mW at TT being in the macros (p13), and with it the
   static drop above,
 - the macros' clock pin latencies in the clock checks.
 

@@ -242,3 +242,25 @@ leaves out the macros (4,307 um2).
      - router 0 after eight passes; sign-off drc, lvs and routing pass
      - 13,233 (sign-off)
      - `p12 <p12_slew_margin.rst>`_
+   * - p13
+     - c432a9f, clean checkout, empty build folder (release 1.1)
+     - ``make signoff SIGNOFF_ARGS=--release``: whole flow to GDS, sign-off and own checks in one command, SIGNOFF PASS
+     - 95,310 placed, 95,272 final
+     - +18.5 (placed), 0.0 (global route), -36.1 (routed), +4.2 (ECO swaps), +4.9 (Vt recovery); sign-off +4.9
+     - 0
+     - +3.2 at FF on the final database (3,266 hold buffers); sign-off met
+     - none
+     - router 0; sign-off drc, lvs and routing pass
+     - 13,233 (sign-off)
+     - `p13 <p13_release.rst>`_
+   * - h13
+     - c432a9f on p13's final database
+     - hand-off views of release 1.1 and their read-back (65 of 65 checks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `h13 <h13_handoff_views.rst>`_

@@ -7,51 +7,38 @@ sequence, decides ACK, NACK or DTX for up to 32 monitored feedback resources, fi
 subchannels that carry energy and decodes each of them with a CRC-aided successive-cancellation
 list decoder (L = 4, N = 512). Decisions and SCI payloads leave on an AXI4-Stream to the
 sidelink MAC. A 272-bit PSSCH soft-bit bus crosses the block through two flop stages. The block
-is hardened flat in ASAP7 at 1.0 GHz with ten SRAM macros.
+is hardened flat in ASAP7 at 1.0 GHz with ten SRAM macros. Release 1.1 (commit c432a9f) is
+signed off.
 
-![Routed layout of run p12: the four store banks on the west, the ping-pong pair and the decoder's 2 x 2 LLR macros on the east, pass-through stages at both edges](doc/layout_routed.jpg)
+![Routed layout of run p13 (release 1.1): the four store banks on the west, the ping-pong pair and the decoder's 2 x 2 LLR macros on the east, pass-through stages at both edges](doc/layout_routed.jpg)
 
-Routed layout of run p10 (release 1.0), from the flow's final routing view
-(reports/.../final_routing.webp.png, scaled to 900 pixels with ImageMagick's convert).
-doc/layout_placed.jpg shows the placement of run p5.
+Routed layout of run p13 (release 1.1), from the flow's final routing view
+(reports/.../final_routing.webp.png, scaled to 900 pixels at JPEG quality 75 with ImageMagick's
+convert). doc/layout_placed.jpg shows the placement of run p5.
 
-## Release 1.0
+## Release 1.1
 
-Run p12 (commit 56d3f5b, runs/p12_slew_margin.rst) rebuilt the whole design from an empty
-build folder with `make final FLOW_THREADS=12` and is **signed off**: `signoff run
-signoff/sidelink_detector.toml -j 14 --release` gave `SIGNOFF PASS sidelink_detector: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`, after a `--record` run wrote
-runs/signoff.csv. Its figures: setup +4.9 ps at SS (func), hold +3.2 ps at FF, no slew or
-capacitance miss, port-register skew 40.9/29.5/21.8 ps at SS/TT/FF, IR drop 1.08% on VDD and
-1.51% on VSS, 94.2 mW at TT, cell area 13,233 um2. The change against release 1.0 is a slew
-margin of 20% in the repair before routing (flow/config.mk), after which the routed ECO had no
-slew miss to buffer. The own checks passed on p12's final database. Hand-off views were not
-rebuilt from p12 (h11 belongs to p11). signoff/pending is empty.
+Release 1.1 is commit c432a9f, built and signed off by run p13 (runs/p13_release.rst). A clean
+checkout of that commit with an empty build folder ran `make signoff SIGNOFF_ARGS=--release
+SIGNOFF_CORES=12` at the flow's fixed twelve threads and exited with 0 after 141 minutes:
 
-Release 1.0 is commit c906a12: the RTL frozen at ddfab23, and the flow, constraints and
-sign-off configuration of c906a12, with the database of run p10 (runs/p10_release.rst). p10
-started from a clean checkout into an empty build folder and was continued in the same clone
-at later commits, none of which changes an input of the stages up to detailed routing (the
-flow keys stages by content); the stages from the routed ECO on ran at c906a12. Later commits
-change only the run records, signoff/pending, the README and the integration notes.
+    SIGNOFF PASS sidelink_detector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.0 (p10) was not signed off. Its sign-off failed on one check, electrical: 27 pins are over the
-320 ps slew limit at SS and 11 at TT and FF, in both modes, the worst
-`decoder/llr/_31049_/A2` at 353.1 ps, on long nets in the LLR field. Every other check passes,
-among them setup and hold at SS, TT and FF in both modes, port-register skew, IR drop, DRC,
-LVS, equivalence with synthesis and with the RTL, and all 24 gate-level runs. The routed
-timing ECO's buffering rounds, which would repair those nets, stopped three times in detailed
-routing on pins without an access point (DRT-1231); the flow's ECO now swaps threshold-voltage
-flavours only, which keeps every wire, met setup (-35.5 ps to +2.5 ps at SS) and took the
-slew misses from 92 to 27. The item stood in signoff/pending until p12.
+The record check found all 18 recorded figures within 2% of runs/signoff.csv, and the
+power-sources comparison and every own check passed on the same database. The release is
+p13's final database (GDS, netlists, parasitics) with the RTL, constraints and flow of that
+commit. Its hand-off views were built from that database by `make handoff` and read back once
+by `make handoff-readback` (run h13, 65 of 65 checks, runs/h13_handoff_views.rst). Later
+commits change only run records and documents.
 
-| Run on p10's database | Verdict |
-|---|---|
-| `make signoff FLOW_THREADS=12 SIGNOFF_CORES=10 SIGNOFF_ARGS="--release --record"` | the flow and the own checks passed; its sign-off stopped at once with `SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`, so the two runs below were made separately |
-| `signoff run signoff/sidelink_detector.toml -j 9 --record` (writes runs/signoff.csv) | `SIGNOFF FAIL sidelink_detector (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record` |
-| `signoff run signoff/sidelink_detector.toml -j 14 --release` | `SIGNOFF FAIL sidelink_detector (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults` (the record check passes: 18 of 18 figures within 2% of runs/signoff.csv) |
-| own checks (`scan-shift`, `four-state`, `vt-mix`, `utilization`, `clock-skew`, `clock-roots`, `power-sources`) | all pass |
-| `make handoff-readback` on p10's final database (runs/h10_handoff_views.rst) | 65 of 65 checks pass |
+p13 repeated p12 (commit 56d3f5b, the first run that passed `--release`) figure for figure. The
+changes since then are outside the layout: the flow's stage hashes take paths relative to the
+checkout, `FLOW_THREADS` defaults to 12, and the `core_reset` test also checks the timing of
+the first slot's records after a core reset.
+
+Release 1.0 (commit c906a12, run p10) was handed off without sign-off. It failed only on
+electrical, with 27 pins over the 320 ps slew limit at SS on long nets in the LLR field. The
+slew margin of 20% in the repair before routing (flow/config.mk, from run p12 on) removed them.
 
 ## Targets and results
 
@@ -59,43 +46,57 @@ Figures name the run that gave them (runs/index.rst) or the check.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0 GHz, setup met | sign-off setup slack (ps) in `func`: SS +3.8, TT +137.9, FF +205.2; in `shift`: SS +75.2, TT +381.5, FF +515.3; TNS 0. The flow at SS: +18.5 placed, +0.27 at global route, -35.5 routed (TNS -0.55 ns), +2.5 after the ECO's flavour swaps, +3.8 after the Vt recovery | p10 |
-| Ring clock | 250 MHz | met (sign-off) | p10 |
-| Hold at SS and FF | met | sign-off hold slack (ps) in both modes: SS +22.5, TT +11.8, FF +5.4; TNS 0. 3,190 hold buffers (2,860 after the tree, 330 at global route; p7: 11,393) | p10 |
-| Candidate throughput at A = 64 | at most 1,400 cycles | 1,377 cycles | p10 sign-off bench |
-| Slot latency, back-to-back slots | at most 9,000 cycles | 7,462 (A = 64), 8,231 (A = 140) | p10 sign-off bench |
-| Size | about 50,000 placed cells | 92,999 synthesized, 95,310 placed, 100,204 instances at global route, 95,158 cells on the final database without taps and fillers (planned size corrected in the specification) | p10 |
-| Outline | 1.6:1, 53% at start | 233.280 x 145.800 um (34,012.2 um2, 1.600), frozen; 53.2% on the final database | p10, `make utilization` |
-| Macros | ten, R0 or MY | ten, R0 or MY | p10 sign-off macros |
-| Scan | 16 chains | 16 chains by clock branch, all shift their full length in simulation of the final netlist (12,933 flops) | p10, `make scan-shift` |
-| Clock skew | port registers within 5% or 30 ps of the mean | sign-off: port registers on `clk` at most 44.8 ps from the mean at SS, 33.0 at TT, 25.0 at FF (limit 50; p9: 27.3 at SS); on `ring_clk` 5.5, 4.7 and 4.2 ps; macro clock pins within 27.3 ps (`make clock-skew`) | p10 |
-| Clock branches | every clock pin on its own gate | `make clock-roots`: all 12,963 clock pins keep their branch from placement | p10 |
-| Vt mix after recovery | SLVT at most 28%, RVT at least 35% | 5.0% SLVT, 10.0% LVT, 85.0% RVT of 95,158 cells (21.5% and 54.4% before); leakage at SS 2,900 to 1,870 uW | p10, `make vt-mix` |
-| Static IR drop | at most 2% per rail | sign-off with the bump feed points: VDD 1.07% (7.52 mV), VSS 1.51% (10.6 mV) | p10 |
-| Slew and capacitance | Liberty and SDC limits | sign-off: **not met**. 27 pins over the 320 ps slew limit at SS and 11 at TT and FF in both modes, worst `decoder/llr/_31049_/A2` at 353.1 ps (SS), 342.8 (TT), 344.3 (FF); no capacitance miss; every port buffered | p10 |
-| Equivalence | final netlist against synthesis and RTL | every output, register, clock, reset and macro input proved equal to synthesis; against the RTL 12,905 of 12,949 register next states proved and 44 shown equal in 64 random runs of 20,000 cycles | p10 |
-| Gate-level simulation | benches pass on the final netlist | 24 of 24 runs pass | p10 |
-| DRC, LVS, routing | clean | sign-off: drc (258 rules, 0 violations), lvs and routing pass | p10 |
-| Power | reported | 94.2 mW at TT on the benches' workload, 66.0 mW of it in the macros (typical-only SRAM views, an estimate) | p10 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | p10 sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | p10 sign-off mutants |
+| Core clock at SS, 5% OCV | 1.0 GHz, setup met | sign-off setup slack (ps) in `func`: SS +4.9, TT +136.4, FF +202.6; in `shift`: SS +124.1, TT +400.4, FF +529.1; TNS 0 at every corner and mode. The flow at SS: +18.5 placed, 0.0 at global route, -36.1 routed, +4.2 after the ECO's flavour swaps, +4.9 after the Vt recovery | p13 |
+| Ring clock | 250 MHz | met (sign-off) | p13 |
+| Hold at SS and FF | met | sign-off hold slack (ps) in both modes: SS +26.2, TT +13.7, FF +3.2; TNS 0. 3,266 hold buffers (2,900 after the tree, 366 at global route) | p13 |
+| Candidate throughput at A = 64 | at most 1,400 cycles | 1,377 cycles | p13 sign-off bench |
+| Slot latency, back-to-back slots | at most 9,000 cycles | 7,462 (A = 64), 8,231 (A = 140) | p13 sign-off bench |
+| Size | about 50,000 placed cells | 92,999 synthesized, 95,310 placed, 95,272 cells on the final database without taps and fillers, 84,735 logic cells without buffers and ties (planned size corrected in the specification) | p13 |
+| Outline | 1.6:1, 53% at start | 233.280 x 145.800 um (34,012.2 um2, 1.600), frozen; 53.3% on the final database | p13, `make utilization` |
+| Macros | ten, R0 or MY | ten, R0 or MY | p13 sign-off macros |
+| Scan | 16 chains | 16 chains by clock branch, all shift their full length in simulation of the final netlist (12,933 flops) | p13, `make scan-shift` |
+| Clock skew | port registers within 5% or 30 ps of the mean | sign-off: port registers on `clk` at most 40.9 ps from the mean at SS, 29.5 at TT, 21.8 at FF (limit 50); on `ring_clk` 5.3, 4.3 and 3.9 ps; clock slew at TT 26.0 ps (limit 60) | p13 |
+| Clock branches | every clock pin on its own gate | `make clock-roots`: every clock pin keeps its branch from placement | p13 |
+| Vt mix after recovery | SLVT at most 28%, RVT at least 35% | 4.8% SLVT, 9.3% LVT, 85.9% RVT of 95,272 cells (21.4% and 54.5% before); leakage at SS 2,896 to 1,846 uW | p13, `make vt-mix` |
+| Static IR drop | at most 2% per rail | sign-off with the bump feed points: VDD 1.08% (7.53 mV), VSS 1.51% (10.6 mV) | p13 |
+| Slew and capacitance | Liberty and SDC limits | sign-off: no pin over, worst slew 319.3 ps at SS (limit 320), 282.4 at TT, 282.6 at FF; worst capacitance 14.0 fF (limit 23.0); every port buffered | p13 |
+| Equivalence | final netlist against synthesis and RTL | every output, register, clock, reset and macro input proved equal to synthesis; against the RTL 12,905 of 12,949 register next states proved and 44 shown equal in 64 random runs of 20,000 cycles | p13 |
+| Gate-level simulation | benches pass on the final netlist | all 12 runs pass on the synthesized and on the final netlist, each from three random starts and from all ones | p13 |
+| DRC, LVS, routing | clean | sign-off: drc (258 rules, 0 violations), lvs and routing pass | p13 |
+| Power | reported | 94.2 mW at TT on the benches' workload, 66.0 mW of it in the macros (typical-only SRAM views, an estimate) | p13 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | p13 sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | p13 sign-off mutants |
 
-The surviving control mutant (lane 1's
-`energy_valid` stuck at 1 in reset) changes no port in any test that was tried, and is listed
-as a weakness of the testbench. CI runs the regression beside the flow, and its global
-placement leaves out the timing-driven and routability passes (the checks that it feeds do not
-depend on them); `make ci` prints each step's time.
+Every control mutant of the draw is caught, but one only by timing. With lane 1's
+`energy_valid` stuck at 1 in reset, the lane's gated clock takes one extra edge after a core
+reset, and the SCI records of the first slot leave 34 cycles late. A core reset clears the
+configuration, so the next slot starts only after a commit, and the stale energy that the
+mutant passes on never reaches a decision. `core_reset` therefore checks the cycles at which
+that slot's records start against figures measured on the frozen RTL (tb/sidelink_detector_tb.sv),
+which a change to the RTL's schedule must measure again.
+
+Known weaknesses:
+
+- Hold at FF is +3.2 ps inside the block. Flat timing at a top can read hold inside a block a
+  few picoseconds worse than the block's own analysis, so doc/integration.rst states what the
+  chip's timing must keep of it.
+- `make signoff` takes one of `--release` and `--record`, since the sign-off refuses both in one
+  run. Record first, then release.
+- The kit gives the SRAM macros a typical timing view only, so every path at a macro and the
+  power and drop figures are estimates (doc/integration.rst, Estimates).
+
+CI runs the regression beside the flow, and its global placement leaves out the timing-driven
+and routability passes (the checks that it feeds do not depend on them). `make ci` prints each
+step's time. A clean clone with an empty HOME passed `.ci/run` in 450 s at commit 56d3f5b on an
+idle machine, and in 738 s at c432a9f beside the release run's detailed routing.
 
 The stages after detailed routing are a scripted timing ECO on the routed database
 (`flow/scripts/route_eco.tcl`) and the Vt recovery (`flow/scripts/vt_recovery.tcl`), which
 guards setup, hold, slew and capacitance at both corners. The ECO first swaps
 threshold-voltage flavours on the failing paths and on the drivers of nets with slew misses,
-which keeps every wire, and stops if any routed net loses its wires; its buffering and routing
-rounds run only where `ROUTE_ECO_ROUNDS` allows them, and the flow sets none
-(flow/flow.mk). The hand-off views (`make handoff`) were built from p10's final database and
-read back (`make handoff-readback`: 65 checks passed, runs/h10_handoff_views.rst); the Liberty
-models' port slack lies within 39.8 ps of the block's own timing at SS and 18.3 ps at FF,
-against the 50 ps bound of that comparison (doc/integration.rst).
+which keeps every wire. A routing round, which buffers what the swaps left and routes the
+design again, runs only while misses remain, up to `ROUTE_ECO_ROUNDS` rounds (flow/flow.mk
+sets one). In p13 the swaps met every target, so no round ran.
 
 ## RTL freeze
 
@@ -135,4 +136,8 @@ Icarus Verilog 13 or later (the scan and four-state simulations) and Python 3 wi
 | `make handoff-readback` | builds the views if needed and reads each back once (OpenROAD for LEF, GDS and netlists, OpenSTA for the Liberty models in a small top); `HANDOFF_SOURCE` names another results folder, `HANDOFF_THREADS` the threads; writes `readback/figures.rst` |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) to keep
-databases between checkouts. Every stage reruns when the content of its inputs changes.
+databases between checkouts. Every stage reruns when the content of its inputs changes, and
+paths enter a stage's hash relative to the checkout, so a checkout at another path takes the
+stages of a kept build folder as built (runs/p13_release.rst shows one). The flow runs at
+twelve threads unless `FLOW_THREADS` says otherwise, because placement and routing give the
+same database again only at the same count.

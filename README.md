@@ -42,7 +42,8 @@ slew margin of 20% in the repair before routing (flow/config.mk, from run p12 on
 
 ## Targets and results
 
-Figures name the run that gave them (runs/index.rst) or the check.
+Figures name the run that gave them (runs/index.rst) or the check. Every figure below comes
+from p13, the release run at commit c432a9f.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|

@@ -88,7 +88,7 @@ Known weaknesses:
 
 CI runs the regression beside the flow, and its global placement leaves out the timing-driven
 and routability passes (the checks that it feeds do not depend on them). `make ci` prints each
-step's time. A clean clone with an empty HOME passed `.ci/run` in 450 s at commit 56d3f5b on an
+step's time. A clean clone with an empty HOME passed `.ci/run` in 494 s at commit 27279b2 on an
 idle machine, and in 738 s at c432a9f beside the release run's detailed routing.
 
 The stages after detailed routing are a scripted timing ECO on the routed database

@@ -137,3 +137,92 @@ plan as written, and the design and its tests take them as shown.
      - Back-to-back slots: the PSFCH record of slot n+1 leaves before the last SCI record of slot n, so a MAC that groups records by order assigns that SCI to the wrong slot.
      - Every record header carries the slot number, and the interface document states that records of adjacent slots may interleave.
      - ``workload`` (fails unless a record overtakes an earlier slot's), and the slot number checked on every record.
+
+ECO 1: NACK-only feedback resources
+-----------------------------------
+
+The change request was reviewed before it was issued, and its fixes are part of the request
+(E1 to E5). The specification change and the ECO plan were then read by a reviewer who had no
+part in the ECO's design, with the requirements, the interface document, the RTL and the sign-off
+tool's notes on frozen designs and ECOs, before the patches and the ECO script were written
+(E6 to E14). The plan took every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The ECO copies the new cones and sweeps the old gates, and the repair moves a resized start cell. The frozen placement check fails on the first removed or moved start cell, since only the new flops were listed, and only for the clock tree.
+     - The ECO script writes the removed and resized start cells and the new flops, and they stand under ``except`` with the reasons in the specification. The repair adds buffers and sizes only new cells, with every start cell held. Cells resized and moved are ECO targets.
+     - The ECO's ``frozen`` check with its except list, and the ECO's record.
+   * - E2
+     - high
+     - Two NACK-only resources packed on one PRB with m0 = 1 and m0 = 7, energies 2T and 8T. Relabelling the ordinary decision (DTX to ACK) gives ACK for resource 0, where the rule gives NACK. A commit that flips the bit while the MAC holds slot n's record changes that record if the bit is applied at the output.
+     - Enack against the threshold is kept for every shift of the PRB being decided. The bit takes effect when the PRB is decided, and the decision registers hold the result.
+     - Testbench runs with the packed pair and with the commit under back-pressure, against the model.
+   * - E3
+     - medium
+     - Threshold T = 1,000 and Enack = 1,000 on an ordinary and a NACK-only resource. "Above the threshold" gave NACK for the ordinary one (not both below) and ACK for the NACK-only one.
+     - NACK when Enack is not below the threshold, the meaning of the ordinary rule.
+     - Testbench runs at the threshold and one below it.
+   * - E4
+     - medium
+     - Widening the packed resource field of the shadow configuration renames 822 shadow flops (``core_config_out[113]`` to ``[934]``), so the ECO changes about 1,650 nets instead of about 100, on a design with 0.7 ps of slew margin and 3.2 ps of hold at FF.
+     - No existing register changes name or bit index. The new field is the most significant member of ``config_t``, and the specification lists the registers expected to change.
+     - The ECO's record (registers changed, cells added, nets rerouted) and its equivalence check.
+   * - E5
+     - medium
+     - A new core-domain flop hooked into the ring-domain chain 15, or a new flop left off every chain, passes the scan shift simulation, which follows each chain from its input to its output only.
+     - Ring-domain flops go on chain 15 only, and the floorplan and scan check (coverage, one domain a chain, balance) also runs on the ECO's final database.
+     - That check on the ECO's database.
+   * - E6
+     - high
+     - The targets took about five cells for each decision flop's cone. In release 1.1's database the 64 decision flops' cones hold 2,502 cells, 2,010 of which drive nothing else (the PRB compares, the resource count compares, the pair selects and the start values), so about 2,070 cells are removed and about 3,000 added, against targets of 400 and 1,500.
+     - The targets are computed from the cone counts of both synthesized netlists, and the specification says how fill cells that are placed again are counted.
+     - The ECO's record and the ``goals`` of its sign-off.
+   * - E7
+     - medium
+     - ``NUM_PRBS`` = 4, ``NUM_RESOURCES`` = 1, resource 0 on PRB 10 with bit 12 set and T = 1,000. PRB 10 is never decided, so the record keeps the start value, DTX, where the rule gives ACK.
+     - At the start of the slot's PSFCH work a NACK-only resource starts at ACK, or NACK when T = 0. The interface document no longer calls a resource on an unconfigured PRB inconsistent.
+     - Testbench run with a NACK-only resource on an unconfigured PRB.
+   * - E8
+     - medium
+     - The MAC holds slot n's record after slot n has released the store, and slot n+1 is accepted. A commit opened then is applied after slot n+1, so the bit applies from slot n+2, not from "the next slot".
+     - The interface document says that the new bit applies from the first slot whose first word is accepted after the commit is applied.
+     - Testbench run with the commit under back-pressure.
+   * - E9
+     - medium
+     - Every new core flop is on the free branch of ``clk``. Splicing into the shortest chains first sends most of them into chains that hold only gated-branch flops, which adds two hops between the free and the gated branches for each.
+     - Core flops go only into chains that already hold free-branch flops, and the core chains are balanced again by moving flops across the boundaries between neighbouring chains.
+     - The floorplan and scan check on the ECO's database, and hold in ``shift`` at FF.
+   * - E10
+     - medium
+     - ``commit_request_sync/first_stage`` lies among the new shadow flops, so "after the nearest chained flop" can put a new flop behind a synchronizer's first stage. Splicing at the predecessor's output also leaves the scan buffers of 1,846 scan inputs without a load, as removed start cells that no except group covers.
+     - A new flop is spliced in at its successor's scan input, so buffers stay ahead of it, and never behind a synchronizer's first stage.
+     - The ECO's ``crossings`` and ``frozen`` checks and the scan shift simulation.
+   * - E11
+     - low
+     - The ``[frozen]`` table has one ``except`` list and one reason, so four groups with their own reasons cannot be told apart in it.
+     - The table is generated with a comment and count for each group, and the specification gives each group's reason.
+     - The generated table.
+   * - E12
+     - low
+     - The plan did not say which reset the new ring register takes. With the ring's own reset, a ring reset in an open commit can copy a cleared bit 12 beside the old values of the other fields.
+     - The new register resets with the other configuration registers, two ring cycles after ``ring_rst_n``.
+     - ``ring_reset`` with the patched bench.
+   * - E13
+     - low
+     - Only the floorplan and scan check was named for the ECO's database, and the integration notes' chain table would go out of date.
+     - Every own check (scan shift, Vt mix, utilization, clock skew, clock roots, power sources) runs on the ECO's database too, and the integration notes give the ECO's chain lengths.
+     - ``make signoff``.
+   * - E14
+     - low
+     - The register table named ``ring.ring_out_data[12]``, which is the netlist's name of ``leaving_data[12]``.
+     - The table names the RTL register with its netlist name.
+     - The specification's register table.

@@ -255,7 +255,8 @@ ready. Two beats:
      - ``[2r+1:2r]``
      - decision of resource r: 0 DTX, 1 ACK, 2 NACK, 3 not monitored (r at or above the number of monitored resources)
 
-Other bits are zero.
+Other bits are zero. A NACK-only resource (release 1.2, ``RESOURCE[r]`` bit 12) below the
+number of monitored resources reports 1 or 2, never 0. The record's format does not change.
 
 SCI record
 ~~~~~~~~~~
@@ -414,7 +415,7 @@ ignore writes. The configuration registers reset to zero on ``ring_rst_n``.
    * - 0x010 + r
      - ``RESOURCE[r]``
      - RW
-     - ``[5:0]`` PRB, ``[11:8]`` NACK cyclic shift m\ :sub:`0`, 0 to 11, r = 0 to 31
+     - ``[5:0]`` PRB, ``[11:8]`` NACK cyclic shift m\ :sub:`0`, 0 to 11, ``[12]`` NACK-only (release 1.2), r = 0 to 31
    * - 0x040 + j
      - ``FROZEN[j]``
      - RW
@@ -457,8 +458,9 @@ phase φ = 2c - 3, so codes 0 to 3 are φ = -3, -1, 1, 3. The status counters co
 after a core reset and wrap.
 
 The configuration must be consistent before a commit: the number of unfrozen positions in
-``FROZEN`` must equal K = A + 24, ``RESOURCE[r]`` must name a configured PRB, and values must be
-within the ranges above. The block does not check them, and its output for an inconsistent
+``FROZEN`` must equal K = A + 24, and values must be within the ranges above. A resource may
+name a PRB that is not configured. Its energies are then zero (see Feedback decisions in the
+specification). The block does not check them, and its output for an inconsistent
 configuration is unspecified.
 
 Commit
@@ -501,6 +503,10 @@ Requests that meet
      - The ingress writes. Readers take turns in the fixed order lanes, energy pass, de-rate-matcher, and a reader that loses waits. No result depends on the order.
    * - PSFCH and SCI records ready at one record boundary
      - PSFCH first.
+   * - Commit that changes ``RESOURCE[r]`` bit 12 while the MAC holds slot n's PSFCH record (release 1.2)
+     - Slot n's record keeps the decisions that were made with the old bit. The new bit applies from the first slot whose first word is accepted after the commit is applied.
+   * - Resource r is NACK-only and resource s ordinary on one PRB, with r's ACK shift equal to s's NACK shift (release 1.2)
+     - Each is decided by its own rule from the same energies.
 
 Resets
 ------

@@ -115,6 +115,21 @@ Resource r (r below ``NUM_RESOURCES``) names PRB p and NACK shift m\ :sub:`0`. I
 below the DTX threshold, otherwise ACK when ``Eack > Enack``, otherwise NACK. A resource whose
 PRB is not configured has both energies zero.
 
+From release 1.2, a resource with ``RESOURCE[r]`` bit 12 set is NACK-only, as in groupcast
+HARQ feedback option 1, where receivers send only NACK and stay silent on success (3GPP TS
+38.213, PSFCH transmission for groupcast). Its decision is NACK when Enack is not below the DTX
+threshold and ACK otherwise, whatever Eack is. It is never DTX. The threshold keeps the meaning
+of the ordinary rule, so an energy equal to the threshold counts as present for both kinds of
+resource. A NACK-only resource on a PRB that is not configured has Enack zero, so it reports
+ACK unless the threshold is zero. Such a PRB is never decided, so this value is the one that
+the resource's decision register takes when the slot's PSFCH work starts. Resources of both kinds can share a slot and a PRB, and one
+resource's ACK shift can be another's NACK shift.
+
+The bit is read when the slot's PSFCH work starts and when the resource's PRB is decided, like
+the rest of the resource's configuration, and the decision registers hold the result until the
+record has left. A commit that is applied while the MAC still holds slot n's record therefore
+changes only the decisions of slots whose first word is accepted after the commit.
+
 PSCCH energy and candidate queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -595,3 +610,150 @@ Synthesis and closure use LVT cells, with SLVT allowed on critical paths. After 
 recovery step swaps cells to RVT wherever setup and hold slack allow it at both corners. The
 target is at most 28% SLVT and at least 35% RVT, counted over cells. The ring domain, the
 register file, the pass-through and scan-only logic are expected to end in RVT.
+
+ECO 1: NACK-only feedback resources
+-----------------------------------
+
+Release 1.2 adds NACK-only resources (see Feedback decisions) to release 1.1 as a functional
+ECO. Release 1.1's RTL, scripts and database stay as they are, and ``make`` still builds it
+exactly. The RTL, model and testbench changes are patches in ``eco/`` that ``make`` applies to a
+copy in ``build/eco1/``. The ECO itself is a scripted stage on release 1.1's final database.
+
+Registers
+~~~~~~~~~
+
+No existing register changes its name or bit index. The new field of the shadow configuration
+(``nack_only``, one bit for each resource) is the most significant member of ``config_t``, so
+it takes ``core_config_out[966:935]`` and every packed field below it keeps its bits. Widening
+``resource_t`` instead would shift the resources above resource 0 and the frozen mask, and
+rename 822 shadow flops.
+
+The combiner keeps, for each of the twelve shifts of a PRB, whether its combined energy is
+not below the DTX threshold. The decision unit keeps that result for the PRB being decided,
+and the NACK-only rule picks the bit of the resource's NACK shift m\ :sub:`0`.
+
+.. list-table:: Registers added and changed by the ECO
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Flops
+     - Change
+   * - ``ring.registers.resource_nack_only[r]``
+     - ``ring_clk``
+     - 32
+     - added, ``RESOURCE[r]`` bit 12
+   * - ``configuration.core_config_out[966:935]``
+     - ``clk``
+     - 32
+     - added, shadow copy of the bits
+   * - ``decision.g_lane[i].combiner.shift_present[10:0]``
+     - ``clk``
+     - 22
+     - added, shifts 0 to 10 of the PRB in progress
+   * - ``decision.g_lane[i].combiner.result_present[11:0]``
+     - ``clk``
+     - 24
+     - added, all shifts of the finished PRB
+   * - ``decision.match_present[11:0]``
+     - ``clk``
+     - 12
+     - added, the PRB being decided
+   * - ``decision.psfch_decisions[63:0]``
+     - ``clk``
+     - 64
+     - next-state logic changed (the resource decisions)
+   * - ``ring.leaving_data[12]`` (``ring/ring_out_data[12]`` in the netlist)
+     - ``ring_clk``
+     - 1
+     - next-state logic changed (read-back and write response of bit 12)
+
+The new ring register resets with the other configuration registers, two ring cycles after
+``ring_rst_n`` (see Resets in the interface document), and joins the qualified crossing from the
+ring's configuration registers to the shadow configuration.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+The stage reads release 1.1's final database and the netlist that synthesis makes from the
+patched RTL with the flow's own settings. For each added or changed register it copies the
+register's fan-in cone from that netlist into the database, down to registers, macros and
+ports that the database already has, and reconnects the changed registers to their new cones.
+The old cones' gates that no longer drive anything are removed.
+
+New cells are placed in free sites near the cells that they connect to, with every start cell
+locked, so no start cell moves. Fill cells give way where a new cell lands and are inserted
+again in the gaps that are left. Each new flop joins the clock net of the nearest flop of its
+own clock and gating, so the clock tree keeps its cells, places and sinks. Each new flop is
+spliced into a scan chain of its own domain, at the scan input of its nearest chained flop, so
+that buffers already on that input stay ahead of the new flop. A synchronizer's first stage is
+never the flop ahead of a splice. Ring flops go into chain 15 only. Every new core flop is
+clocked by the free branch of ``clk``, so core flops go only into the core chains that already
+hold flops of that branch, which keeps the chains' hops between the free and the gated branches
+as they are. The core chains are then balanced again by moving flops across the boundaries
+between neighbouring chains, where one chain's stripe ends and the next one's begins, so that
+they stay within two flops of each other.
+
+Only the nets whose pins changed or moved are rerouted. Timing and slew that the change breaks
+are repaired with new buffers, and with threshold-voltage swaps of the same footprint, which
+keep a start cell in place. A start cell that must be resized is locked in place.
+
+Frozen design
+~~~~~~~~~~~~~
+
+The ECO's sign-off configuration holds the final database to release 1.1's in ports, pins,
+pin order, outline, placement and clock tree. The stage writes the names of the start cells
+that it removed or resized and of the new flops, and these stand under ``except`` in groups:
+
+- The removed logic cells, because they formed the old cones of the changed registers and
+  drive nothing after the change.
+- The removed fill cells, because they gave way to new cells.
+- The start cells swapped to another threshold voltage, because the repair changed their
+  master in place.
+- The new flops, because each adds a sink to an existing clock net.
+
+Targets
+~~~~~~~
+
+The targets follow from the cones in the two synthesized netlists. The patched netlist's
+fan-in cones of the 122 added and 65 changed registers hold 4,564 cells down to registers,
+macros and ports, because a decision flop's cone includes its resource's PRB compare, the
+resource count compare and the start value, about 31 cells a flop. The old cones of the 65
+changed registers hold 2,073 cells that drive nothing else once the registers take their new
+cones. Fill cells count as removed where a new cell takes their sites, and the fill that is
+placed again in the gaps around new cells counts as added.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - logic cells added
+     - at most 5,000
+     - 4,564 cone cells and 122 flops, with room for about 300 repair buffers
+   * - logic cells removed
+     - at most 2,200
+     - 2,073 old cone cells, with margin
+   * - start cells resized
+     - at most 100
+     - threshold-voltage swaps on the new paths only
+   * - start cells moved
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - nets rerouted
+     - at most 12,000
+     - about 5,900 nets whose pins change (4,700 new nets, 730 cone inputs that gain loads, and the
+       scan and clock nets at the splices), about 3,900 nets of the cells beside new cells in
+       their rows, which are routed again so that no old wire blocks a new pin, and margin for the
+       nets that the router moves
+   * - core chain lengths
+     - 796 to 797, spread at most 2
+     - 11,857 core flops in chains of 790 and 791, plus 90 new core flops
+   * - ring chain length
+     - 1,108
+     - 1,076 ring flops plus 32 new ones
+
+Timing, slew, clock skew, IR drop, DRC and LVS meet the same limits as release 1.1. The
+floorplan and scan check (chain coverage, one clock domain a chain, core chain balance) runs on
+both final databases.

@@ -44,6 +44,9 @@ regression:
 # hand-off views from the final database
 -include flow/handoff.mk
 
+# ECO 1 on the final database
+-include eco/eco.mk
+
 # constraints and taps on the placed database
 EARLY_ODB = $(FLOW_WORK)/results/asap7/sidelink_detector/base/3_3_place_gp.odb
 
@@ -65,7 +68,7 @@ CLOCK_SKEW_ODB ?= 6_final.odb
 FOUR_STATE_RTL ?= rtl
 CHECK_RUN = $(FLOW_MAKE) run SIDELINK_BUILD=$(abspath $(CHECK_BUILD))/$@
 
-.PHONY: scan-shift four-state vt-mix utilization clock-skew
+.PHONY: scan-shift four-state vt-mix utilization clock-skew clock-roots floorplan-scan signoff-eco1
 
 # scan shift of the netlist through every chain
 scan-shift:
@@ -110,10 +113,11 @@ power-sources:
 # Clock branches: each register's and macro's clock pin keeps the clock branch root (clock port,
 # gate or inverter output) that it had after placement, through the tree and every later edit.
 CLOCK_ROOTS_ODB ?= 6_final.odb
+CLOCK_ROOTS_PLACE_RESULTS ?= $(CHECK_RESULTS)
 clock-roots:
 	@mkdir -p $(CHECK_BUILD)
 	@$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_roots_check.tcl RUN_LOG_NAME_STEM=clock_roots_place \
-	  CLOCK_ROOTS_ODB=$(abspath $(CHECK_RESULTS))/3_place.odb \
+	  CLOCK_ROOTS_ODB=$(abspath $(CLOCK_ROOTS_PLACE_RESULTS))/3_place.odb \
 	  CLOCK_ROOTS_OUT=$(abspath $(CHECK_BUILD))/clock_roots_place.txt CLOCK_ROOTS_REFERENCE=
 	@$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_roots_check.tcl RUN_LOG_NAME_STEM=clock_roots \
 	  CLOCK_ROOTS_ODB=$(abspath $(CHECK_RESULTS))/$(CLOCK_ROOTS_ODB) \
@@ -121,6 +125,18 @@ clock-roots:
 	  CLOCK_ROOTS_REFERENCE=$(abspath $(CHECK_BUILD))/clock_roots_place.txt \
 	  || { echo "FAIL: clock pins changed branch in $(CLOCK_ROOTS_ODB)"; exit 1; }
 	@echo "PASS: every clock pin of $(CLOCK_ROOTS_ODB) keeps its branch from placement"
+
+# Floorplan and scan targets on the final database
+# The check reads the database of its flow variant's results folder.
+FLOORPLAN_VARIANT ?= base
+floorplan-scan:
+	@$(FLOW_MAKE) FLOW_VARIANT=$(FLOORPLAN_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_final FLOW_CHECK_ODB=6_final.odb > /dev/null; \
+	  status=$$?; \
+	  log=$(FLOW_WORK)/logs/asap7/sidelink_detector/$(FLOORPLAN_VARIANT)/check_floorplan_final.log; \
+	  grep -E "^(FAIL|Error)" $$log; \
+	  grep -E "^(Floorplan|PASS scan)" $$log || status=1; \
+	  exit $$status
 
 # continuous integration
 # The regression and the flow share the machine: the signoff command's benches on six cores and
@@ -142,12 +158,27 @@ ci:
 	  SIGNOFF_CORES=$(CI_SIGNOFF_CORES) $(CI_FLOW),regression with flow and early sign-off)
 
 # the whole flow to GDS, the whole sign-off and the own scripts
-OWN_CHECKS = scan-shift four-state vt-mix utilization clock-skew clock-roots
+# Release 1.1 first, then ECO 1 on its final database, each with the command and the own checks
+OWN_CHECKS = scan-shift four-state vt-mix utilization clock-skew clock-roots floorplan-scan
+ECO_CONFIG = signoff/sidelink_detector_eco1.toml
+ECO_CHECKS = CHECK_RESULTS=build/flow/results/asap7/sidelink_detector/eco1 CHECK_BUILD=build/checks/eco1 \
+  VT_MIX_BEFORE_ODB=../base/6_final.odb VT_MIX_BEFORE_SPEF=../base/6_final.spef \
+  VT_MIX_LABEL='ECO 1 against release 1.1' FOUR_STATE_RTL=build/eco1/src/rtl \
+  CLOCK_ROOTS_PLACE_RESULTS=build/flow/results/asap7/sidelink_detector/base FLOORPLAN_VARIANT=eco1
 signoff: final
 	$(MAKE) --no-print-directory power-sources; \
 	  status=$$?; \
 	  signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	  $(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	  exit $$status
+
+signoff-eco1: eco1-final eco1-sources
+	$(MAKE) --no-print-directory eco1-frozen $(ECO_CHECKS); \
+	  status=$$?; \
+	  $(MAKE) --no-print-directory power-sources $(ECO_CHECKS) || status=1; \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; done; \
 	  exit $$status
 
 clean:

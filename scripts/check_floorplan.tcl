@@ -33,10 +33,12 @@ check "outline" [expr {abs($aspect - 1.6) < 0.01 && $die_width > $die_height}] \
   [format "%.3f x %.3f um, %.3f:1" $die_width $die_height $aspect]
 
 # Utilization: cells, taps and macros over the core, 53% at the first placement
+# Fill and decap cells of a routed database are left out, so that it reads as placed.
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller] || [string match FILLER_* [$inst getName]]} continue
   set area [expr {[$master getWidth] * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -682,7 +682,10 @@ ports that the database already has, and reconnects the changed registers to the
 The old cones' gates that no longer drive anything are removed.
 
 New cells are placed in free sites near the cells that they connect to, with every start cell
-locked, so no start cell moves. Fill cells give way where a new cell lands and are inserted
+locked, so no start cell moves. Each new cell starts at the mean place of the cells that it
+connects to, and the cloud of new cells is then spread to three times its size about its
+middle, with two more sites of padding than the flow's, because the unspread cloud filled about
+30 x 30 um beside the decision unit and overflowed the global routing there. Fill cells give way where a new cell lands and are inserted
 again in the gaps that are left. Each new flop joins the clock net of the nearest flop of its
 own clock and gating, so the clock tree keeps its cells, places and sinks. Each new flop is
 spliced into a scan chain of its own domain, at the scan input of its nearest chained flop, so
@@ -694,9 +697,13 @@ as they are. The core chains are then balanced again by moving flops across the 
 between neighbouring chains, where one chain's stripe ends and the next one's begins, so that
 they stay within two flops of each other.
 
-Only the nets whose pins changed or moved are rerouted. Timing and slew that the change breaks
-are repaired with new buffers, and with threshold-voltage swaps of the same footprint, which
-keep a start cell in place. A start cell that must be resized is locked in place.
+The stage is meant to route again only the nets whose pins changed and the nets of the cells
+beside new cells (``ECO_REROUTE = changed``). In run e1 the incremental global router did not
+finish those nets in three attempts, so the ECO routes every net again from new global routes
+(``ECO_REROUTE = all``) and the nets target below stays open. Every cell stays in place either
+way. Setup that the change breaks is then repaired by the flow's own route ECO with
+threshold-voltage swaps of the same footprint only, which keep every start cell and wire in
+place, and the stage adds the swapped start cells to its list.
 
 Frozen design
 ~~~~~~~~~~~~~

@@ -626,10 +626,11 @@ scan flops):
      - 1,076
      - not inverted
 
-Release 1.2 (ECO 1, run e1) adds 90 core flops and 32 ring flops to the chains and balances
-the core chains again, so that chains 0, 1, 3, 5, 7, 9, 11 and 13 hold 796 flops (not
-inverted), chains 2, 4, 6, 8, 10, 12 and 14 hold 797 (inverted) and chain 15 holds 1,108 (not
-inverted), 13,055 scan flops in all. Shift for 1,108 cycles of ``ring_clk`` on that release.
+ECO 1 (release 1.2, not yet signed off) adds 90 core flops and 32 ring flops to the chains and
+balances the core chains again. In the ECO stage of run e1, chains 0, 1, 3, 5, 7, 9, 11 and 13
+hold 796 flops (not inverted), chains 2, 4, 6, 8, 10, 12 and 14 hold 797 (inverted) and chain
+15 holds 1,108 (not inverted), 13,055 scan flops in all, so shift for 1,108 cycles of
+``ring_clk`` on that release.
 
 Every scan flop is an ``SDFHx*`` cell, whose output is inverted, so a chain of odd length
 shifts out the complement of what it took in. The lengths and polarities change with every

@@ -353,7 +353,7 @@ An access is answered with an error response, and has no effect, when:
 - a write goes to a read-only register,
 - a write goes to a configuration register, ``COMMIT`` or ``SNAPSHOT`` while a commit is open,
 - a write goes to ``SNAPSHOT`` while a snapshot is open,
-- a read goes to a ``SNAP_*`` register while the core is in reset, or before the first snapshot after a core reset has completed.
+- a read goes to a ``SNAP_*`` register while the core is in reset, or before the first snapshot after a core or ring reset has completed.
 
 Registers
 ~~~~~~~~~
@@ -431,7 +431,7 @@ ignore writes. The configuration registers reset to zero on ``ring_rst_n``.
    * - 0x082
      - ``STATUS``
      - RO
-     - ``[0]`` commit open, ``[1]`` snapshot open, ``[2]`` core out of reset, ``[3]`` a snapshot has completed since the last core reset
+     - ``[0]`` commit open, ``[1]`` snapshot open, ``[2]`` core out of reset, ``[3]`` a snapshot has completed since the last core or ring reset
    * - 0x090
      - ``SNAP_SLOTS``
      - RO

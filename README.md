@@ -40,6 +40,34 @@ Release 1.0 (commit c906a12, run p10) was handed off without sign-off. It failed
 electrical, with 27 pins over the 320 ps slew limit at SS on long nets in the LLR field. The
 slew margin of 20% in the repair before routing (flow/config.mk, from run p12 on) removed them.
 
+## Release 1.2 (ECO 1, not yet built)
+
+Release 1.2 adds NACK-only feedback resources (groupcast option 1, `RESOURCE[r]` bit 12) to
+release 1.1 as a functional ECO on p13's final database (specification, ECO 1: NACK-only
+feedback resources). The RTL, model and bench changes are patches in `eco/`, which
+`eco/apply.sh` applies to a copy in build/eco1/src, and release 1.1's RTL, scripts and database
+stay as they are. `make signoff` builds and signs off release 1.1 first and then the ECO
+(`make signoff-eco1`, configuration signoff/sidelink_detector_eco1.toml with a `[frozen]`
+table against release 1.1's final database).
+
+Release 1.2 is not built yet, and release 1.1 stays the signed-off release. The specification
+change and the ECO plan were reviewed before the work (doc/design_review.rst, E1 to E14). The
+patched RTL passes the ECO's bench, coverage and mutant checks (`signoff run
+signoff/sidelink_detector_eco1.toml --only lock,design,bench,mutants,coverage`: 5 passed), and
+its new checks fail on the frozen RTL. In run e1 (runs/e1_nack_only_eco.rst) the ECO stage
+copied the 4,564 cone cells and 122 new flops into the database, removed 2,073 old cone cells,
+moved no start cell, clocked the new flops from their neighbours' leaves, spliced them into
+their own domains' chains and balanced the core chains (796 and 797 flops, ring chain 1,108).
+Routing the change did not finish: the incremental global router did not end in three
+attempts, and routing every net again still had 5,973 violations after five detailed routing
+iterations (release 1.1: 27) when the session ended, so no ECO database has been timed or
+signed off.
+signoff/pending lists the missed nets target, and the run record lists the next fixes. The
+ECO's frozen table (signoff/sidelink_detector_eco1.frozen.toml) is generated from the list that
+the ECO stage writes at its end. The committed copy was generated from an empty list, because
+no run has routed the ECO yet, so `make eco1-frozen` and the ECO's `frozen` check will fail
+until a routed ECO's list replaces it.
+
 ## Targets and results
 
 Figures name the run that gave them (runs/index.rst) or the check. Every figure below comes
@@ -133,6 +161,8 @@ Icarus Verilog 13 or later (the scan and four-state simulations) and Python 3 wi
 | `make place` | the flow through detailed placement (build/flow); `cts`, `global_route`, `detail_route`, `route_eco`, `vt_recovery` and `final` go further |
 | `make scan-shift`, `four-state`, `vt-mix`, `utilization`, `clock-skew`, `clock-roots`, `power-sources` | the project's own checks on a database (`CHECK_RESULTS`); `clock-roots` fails when any register's or macro's clock pin has left the clock branch (port, gate or inverter output) that it had after placement |
 | `make signoff` | the whole flow to GDS, the whole sign-off and the own checks; `SIGNOFF_ARGS` passes an option such as `--record` or `--release` to the sign-off (one of them: the sign-off refuses both in one run, and a release run compares with the record, so record first) |
+| `make eco1-final`, `make signoff-eco1` | ECO 1 on the final database: the patched sources (`eco1-sources`), their synthesis (`eco1-synth`), the ECO stage (`eco1-patch`), the flavour-swap route ECO (`eco1-timing`) and the final stage, then the ECO's frozen table check, sign-off and own checks; `ECO_REROUTE` is `all` (every net routed again) or `changed` |
+| `make floorplan-scan` | the floorplan and scan check on a final database (`FLOORPLAN_VARIANT` base or eco1) |
 | `make handoff` | the hand-off views from the final database in build/handoff: GDS, abstract LEF, Liberty and SPEF at SS and FF, netlists with and without supply pins, SDC |
 | `make handoff-readback` | builds the views if needed and reads each back once (OpenROAD for LEF, GDS and netlists, OpenSTA for the Liberty models in a small top); `HANDOFF_SOURCE` names another results folder, `HANDOFF_THREADS` the threads; writes `readback/figures.rst` |
 

@@ -113,7 +113,7 @@ converge as release 1.1's did:
      - 5,973
      - 27
 
-Each iteration took 7 to 18 minutes. The sixth iteration was running when the session ended,
+Each iteration took 7 to 18 minutes. The sixth iteration was running when the run was stopped,
 and the run stopped with it, so e1 left no routed ECO database.
 
 Two faults of attempt d show in its logs. The global router found no clock nets

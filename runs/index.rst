@@ -266,7 +266,7 @@ leaves out the macros (4,307 um2).
      - `h13 <h13_handoff_views.rst>`_
    * - e1
      - 8db95b0 (ECO stage with ``ECO_REROUTE=all``) on p13's final database
-     - ECO 1: cones copied, chains spliced and balanced, global route of every net; detailed routing stopped unfinished at the session's end
+     - ECO 1: cones copied, chains spliced and balanced, global route of every net; detailed routing stopped unfinished
      - 4,686 added, 2,073 removed (97,885)
      - 
      - 

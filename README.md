@@ -60,7 +60,7 @@ moved no start cell, clocked the new flops from their neighbours' leaves, splice
 their own domains' chains and balanced the core chains (796 and 797 flops, ring chain 1,108).
 Routing the change did not finish: the incremental global router did not end in three
 attempts, and routing every net again still had 5,973 violations after five detailed routing
-iterations (release 1.1: 27) when the session ended, so no ECO database has been timed or
+iterations (release 1.1: 27) when the run was stopped, so no ECO database has been timed or
 signed off.
 signoff/pending lists the missed nets target, and the run record lists the next fixes. The
 ECO's frozen table (signoff/sidelink_detector_eco1.frozen.toml) is generated from the list that

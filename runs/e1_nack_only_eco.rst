@@ -113,8 +113,8 @@ converge as release 1.1's did:
      - 5,973
      - 27
 
-Each iteration took 7 to 18 minutes. The sixth iteration was running when the run was stopped,
-and the run stopped with it, so e1 left no routed ECO database.
+Each iteration took 7 to 18 minutes. The run was stopped in the sixth iteration, at the end of
+the time set for this work, so e1 left no routed ECO database.
 
 Two faults of attempt d show in its logs. The global router found no clock nets
 (``GRT-0019 Found 0 clock nets``), because the constraints were not read before it, so the

@@ -112,9 +112,16 @@ converge as release 1.1's did:
    * - 4
      - 5,973
      - 27
+   * - 5
+     - 5,236
+     - 1
+   * - 6
+     - 4,982
+     - 1 (0 after the next)
 
-Each iteration took 7 to 18 minutes. The run was stopped in the sixth iteration, at the end of
-the time set for this work, so e1 left no routed ECO database.
+Each iteration took 5 to 18 minutes, and from iteration 3 on the count fell by only about 5 to
+20% an iteration. The run was stopped in iteration 7, at the end of the time set for this work,
+so e1 left no routed ECO database.
 
 Two faults of attempt d show in its logs. The global router found no clock nets
 (``GRT-0019 Found 0 clock nets``), because the constraints were not read before it, so the

@@ -272,6 +272,6 @@ leaves out the macros (4,307 um2).
      - 
      - 
      - 121 (global route of every net)
-     - router 5,973 after five iterations, unfinished
+     - router 4,982 after seven iterations, unfinished
      - 
      - `e1 <e1_nack_only_eco.rst>`_

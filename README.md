@@ -59,10 +59,9 @@ copied the 4,564 cone cells and 122 new flops into the database, removed 2,073 o
 moved no start cell, clocked the new flops from their neighbours' leaves, spliced them into
 their own domains' chains and balanced the core chains (796 and 797 flops, ring chain 1,108).
 Routing the change did not finish: the incremental global router did not end in three
-attempts, and routing every net again still had 5,973 violations after five detailed routing
-iterations (release 1.1: 27) when the run was stopped, so no ECO database has been timed or
-signed off.
-signoff/pending lists the missed nets target, and the run record lists the next fixes. The
+attempts, and routing every net again still had 4,982 violations after seven detailed routing
+iterations (release 1.1: 1) when the run was stopped, so no ECO database has been timed or
+signed off. signoff/pending lists the missed nets target, and the run record lists the next fixes. The
 ECO's frozen table (signoff/sidelink_detector_eco1.frozen.toml) is generated from the list that
 the ECO stage writes at its end. The committed copy was generated from an empty list, because
 no run has routed the ECO yet, so `make eco1-frozen` and the ECO's `frozen` check will fail

@@ -681,27 +681,33 @@ register's fan-in cone from that netlist into the database, down to registers, m
 ports that the database already has, and reconnects the changed registers to their new cones.
 The old cones' gates that no longer drive anything are removed.
 
-New cells are placed in free sites near the cells that they connect to, with every start cell
-locked, so no start cell moves. Each new cell starts at the mean place of the cells that it
-connects to, and the cloud of new cells is then spread to three times its size about its
-middle, with two more sites of padding than the flow's, because the unspread cloud filled about
-30 x 30 um beside the decision unit and overflowed the global routing there. Fill cells give way where a new cell lands and are inserted
-again in the gaps that are left. Each new flop joins the clock net of the nearest flop of its
-own clock and gating, so the clock tree keeps its cells, places and sinks. Each new flop is
-spliced into a scan chain of its own domain, at the scan input of its nearest chained flop, so
-that buffers already on that input stay ahead of the new flop. A synchronizer's first stage is
-never the flop ahead of a splice. Ring flops go into chain 15 only. Every new core flop is
-clocked by the free branch of ``clk``, so core flops go only into the core chains that already
-hold flops of that branch, which keeps the chains' hops between the free and the gated branches
-as they are. The core chains are then balanced again by moving flops across the boundaries
-between neighbouring chains, where one chain's stripe ends and the next one's begins, so that
-they stay within two flops of each other.
+New cells are placed with every start cell locked, so no start cell moves. Each new cell starts
+at the mean place of the cells that it connects to, and the global placer then moves only the
+new cells, with the locked cells as obstacles, up to the flow's placement density. The new
+logic so takes the free sites near its inputs and outputs without packing any rows. The
+legalizer then puts each new cell on a free site, outside the pass-through fences. Fill cells
+give way where a new cell lands and are inserted again in the gaps that are left. Each new flop
+joins the clock net and the scan enable net of the nearest flop of its own clock and gating
+whose two nets have taken fewer than two new flops, so the clock tree keeps its cells, places
+and sinks and no leaf's slew grows much. Each new flop is spliced into a scan chain of its own domain, at the
+scan input of its nearest chained flop, so that buffers already on that input stay ahead of the
+new flop. A synchronizer's first stage is never the flop ahead of a splice. Ring flops go into
+chain 15 only. Every new core flop is clocked by the free branch of ``clk``, so core flops go
+only into the core chains that already hold flops of that branch, which keeps the chains' hops
+between the free and the gated branches as they are. The core chains are then balanced again by
+moving flops across the boundaries between neighbouring chains, where one chain's stripe ends
+and the next one's begins, so that they stay within two flops of each other.
 
-The stage is meant to route again only the nets whose pins changed and the nets of the cells
-beside new cells (``ECO_REROUTE = changed``). In run e1 the incremental global router did not
-finish those nets in three attempts, so the ECO routes every net again from new global routes
-(``ECO_REROUTE = all``) and the nets target below stays open. Every cell stays in place either
-way. Setup that the change breaks is then repaired by the flow's own route ECO with
+The stage routes again only the nets whose pins changed and the nets of the cells beside new
+cells in their rows (``ECO_REROUTE = changed``), since a new cell can cover the access point of
+a neighbour's pin whose old wire stays. These nets lose their wires. The global router routes
+them and takes the tracks of every wire that stays from its capacity, and the detailed router
+keeps those wires and routes the nets along their guides. Where the detailed router stops with
+a pin that has no access point (DRT-1231), the signal nets of that pin's cell lose their wires
+too, and the router starts again in a fresh session, at most five times. Routing every net again
+(``ECO_REROUTE = all``) would change the wires of unchanged logic that release 1.1 closed with
+little slew and setup margin. Clock nets whose pins did not change
+keep their wires. Setup that the change breaks is then repaired by the flow's own route ECO with
 threshold-voltage swaps of the same footprint only, which keep every start cell and wire in
 place, and the stage adds the swapped start cells to its list.
 

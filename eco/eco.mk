@@ -20,11 +20,17 @@ ECO_INPUTS_source = $(ECO_ROOT)/eco/apply.sh $(wildcard $(ECO_ROOT)/eco/*.patch)
   $(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/rtl/macros/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/tb/unit/*.sv) \
   $(ECO_ROOT)/design.json $(wildcard $(ECO_ROOT)/model/*.py $(ECO_ROOT)/model/sidelink/*.py $(ECO_ROOT)/tests/cases/*)
 ECO_INPUTS_synth = $(FLOW_COMMON) $(FLOW_SCRIPTS)/rtl_registers.tcl $(ECO_RTL_FILES)
-ECO_INPUTS_patch = $(ECO_ROOT)/eco/nack_only_eco.tcl $(FLOW_SDC)
+ECO_INPUTS_patch = $(ECO_ROOT)/eco/nack_only_eco.tcl
+ECO_INPUTS_grt = $(ECO_ROOT)/eco/nack_only_grt.tcl $(FLOW_SDC)
+ECO_INPUTS_drt = $(ECO_ROOT)/eco/nack_only_drt.tcl
+ECO_INPUTS_fill = $(ECO_ROOT)/eco/nack_only_fill.tcl
 ECO_INPUTS_timing = $(FLOW_SCRIPTS)/route_eco.tcl $(ECO_ROOT)/eco/swapped_cells.tcl $(FLOW_SDC)
 ECO_INPUTS_final = $(FLOW_SCRIPTS)/upper_metal_rc.tcl
 ECO_PREVIOUS_patch = synth
-ECO_PREVIOUS_timing = patch
+ECO_PREVIOUS_grt = patch
+ECO_PREVIOUS_drt = grt
+ECO_PREVIOUS_fill = drt
+ECO_PREVIOUS_timing = fill
 ECO_PREVIOUS_final = timing
 
 # Synthesis hashes the patched RTL itself, so that a change of the bench alone keeps it
@@ -38,12 +44,21 @@ ECO_BASE_DONE_patch = $(FLOW_STAMPS)/final.done
 ECO_RUN_source = $(ECO_ROOT)/eco/apply.sh $(ECO_SOURCE)
 ECO_RUN_synth = $(ECO_MAKE) VERILOG_FILES='$(ECO_RTL_FILES)' do-yosys-canonicalize do-yosys do-1_synth
 ECO_RUN_patch = mkdir -p $(ECO_RESULTS) && cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-  $(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/nack_only_eco.tcl RUN_LOG_NAME_STEM=5_eco \
-  ECO_BASE_ODB=$(ECO_BASE)/6_final.odb ECO_BASE_SPEF=$(ECO_BASE)/6_final.spef \
+  $(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/nack_only_eco.tcl RUN_LOG_NAME_STEM=5_eco_place \
+  ECO_BASE_ODB=$(ECO_BASE)/6_final.odb \
   ECO_NETLIST_ODB=$(ECO_RESULTS)/1_synth.odb ECO_BASE_NETLIST_ODB=$(ECO_BASE)/1_synth.odb \
-  ECO_SDC=$(FLOW_SDC) \
-  ECO_REROUTE=$(ECO_REROUTE) ECO_OUTPUT=$(ECO_RESULTS)/5_eco.odb ECO_EXCEPT=$(ECO_RESULTS)/frozen_except.txt \
-  > /dev/null
+  ECO_PLACED=$(ECO_RESULTS)/5_eco_place.odb ECO_REMOVED=$(ECO_RESULTS)/removed_cells.txt > /dev/null
+ECO_RUN_grt = $(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/nack_only_grt.tcl RUN_LOG_NAME_STEM=5_eco_grt \
+  ECO_BASE_ODB=$(ECO_BASE)/6_final.odb ECO_PLACED=$(ECO_RESULTS)/5_eco_place.odb ECO_SDC=$(FLOW_SDC) \
+  ECO_REROUTE=$(ECO_REROUTE) ECO_REROUTED=$(ECO_RESULTS)/rerouted_nets.txt \
+  ECO_OUTPUT=$(ECO_RESULTS)/5_eco_grt.odb > /dev/null
+ECO_RUN_drt = $(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/nack_only_drt.tcl RUN_LOG_NAME_STEM=5_eco_drt \
+  ECO_GLOBAL=$(ECO_RESULTS)/5_eco_grt.odb ECO_REROUTED=$(ECO_RESULTS)/rerouted_nets.txt \
+  ECO_OUTPUT=$(ECO_RESULTS)/5_eco_drt.odb > /dev/null
+ECO_RUN_fill = $(ECO_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/eco/nack_only_fill.tcl RUN_LOG_NAME_STEM=5_eco_fill \
+  ECO_BASE_ODB=$(ECO_BASE)/6_final.odb ECO_ROUTED=$(ECO_RESULTS)/5_eco_drt.odb \
+  ECO_REMOVED=$(ECO_RESULTS)/removed_cells.txt ECO_REROUTED=$(ECO_RESULTS)/rerouted_nets.txt \
+  ECO_OUTPUT=$(ECO_RESULTS)/5_eco.odb ECO_EXCEPT=$(ECO_RESULTS)/frozen_except.txt > /dev/null
 
 # Repair timing on the routed ECO with the flow's own route ECO, flavour swaps only
 # The swaps keep every cell's outline and wires. The start cells that they swap join the
@@ -57,10 +72,11 @@ ECO_RUN_timing = $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco.tcl RUN_LO
 
 # Rerouting of the ECO
 # "changed" routes again only the nets whose pins changed and those of the new cells'
-# neighbours, and "all" routes every net again from new global routes. Run e1's incremental
-# global routes had not ended after 10 to 20 minutes of maze routing on one thread in three
-# attempts, so the ECO routes every net.
-ECO_REROUTE ?= all
+# neighbours, and "all" routes every net but the supplies again, as the flow does. Routing every
+# net in run e2 lengthened old nets whose slew and setup release 1.1 had met with little margin
+# (154 slew misses, setup -54.7 ps at SS on unchanged decoder paths), so the ECO keeps the old
+# wires.
+ECO_REROUTE ?= changed
 ECO_RUN_final = $(ECO_MAKE) do-finish do-gds
 
 define ECO_STAGE
@@ -82,7 +98,7 @@ $(ECO_STAMPS)/$(1).done: $(ECO_STAMPS)/$(1).hash \
 eco1-$(1): $(ECO_STAMPS)/$(1).done
 endef
 
-$(foreach stage,source synth patch timing final,$(eval $(call ECO_STAGE,$(stage))))
+$(foreach stage,source synth patch grt drt fill timing final,$(eval $(call ECO_STAGE,$(stage))))
 
 # Patched sources alone, for the benches
 # The sign-off of the ECO reads them from build/eco1/src, so they do not wait for the flow.
@@ -93,7 +109,7 @@ eco1-sources:
 # Frozen table of the ECO's sign-off
 # The committed table must match the list that the ECO wrote, so a changed ECO shows here.
 .PHONY: eco1-frozen
-eco1-frozen: eco1-patch
+eco1-frozen: eco1-timing
 	@mkdir -p $(ECO_ROOT)/build/checks/eco1
 	@python3 $(ECO_ROOT)/eco/frozen_table.py $(ECO_RESULTS)/frozen_except.txt \
 	  $(ECO_ROOT)/build/checks/eco1/frozen.toml

@@ -52,45 +52,14 @@ set start_netlist [[$start_netlist_db getChip] getBlock]
 puts "ECO: [llength [$block getInsts]] cells in the design, [llength [$netlist getInsts]] in the\
   patched netlist"
 
-# Record every start cell's master and place, and every net's pins
+# Record every start cell's master
 set start_masters [dict create]
-set start_places [dict create]
 foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
-  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-}
-proc eco_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set start_connections [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_connections [$net getName] [eco_pins $net]
-  }
 }
 
-# Open the routing for change
-# The incremental global router records every net whose pins the edits below change. The wires
-# that stay take their tracks from it, so the changed nets share what the old wires leave free.
-# Its layer adjustment is lowered from the flow's 0.25, because with the flow's derating the
-# new decision logic overflowed over 2,300 cells of the routing grid and maze routing had not
-# ended after 20 minutes. The detailed router works on the real tracks.
-set reroute_mode [expr {[env_var_exists_and_non_empty ECO_REROUTE] ? $::env(ECO_REROUTE) : "changed"}]
-if {$reroute_mode ni {changed all}} {
-  error "ECO: ECO_REROUTE must be changed or all, not $reroute_mode"
-}
+# Take the fill cells out
 log_cmd remove_fillers
-if {$reroute_mode eq "changed"} {
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.1
-  log_cmd global_route -start_incremental
-}
 
 # Find the added and changed registers
 # Registers that the flow removed from release 1.1 (constant or unread bits) stay out.
@@ -352,29 +321,6 @@ for {set pass 0} {$pass < 30} {incr pass} {
   }
   set places $next
 }
-# Spread the new cells about their middle
-# Placed at their neighbours' mean, the 4,686 cells crowded a region of about 30 x 30 um north of
-# the decision unit, and global routing overflowed over 2,300 cells of its grid there. At twice
-# the distance from the cloud's middle 240 cells still overflowed after 20 iterations, so the
-# cells go out to three times that distance.
-set spread 3.0
-set sum_x 0.0
-set sum_y 0.0
-dict for {inst place} $places {
-  set sum_x [expr {$sum_x + [lindex $place 0]}]
-  set sum_y [expr {$sum_y + [lindex $place 1]}]
-}
-set middle_x [expr {$sum_x / max(1, [dict size $places])}]
-set middle_y [expr {$sum_y / max(1, [dict size $places])}]
-set core [$block getCoreArea]
-dict for {inst place} $places {
-  lassign $place x y
-  set x [expr {round($middle_x + $spread * ($x - $middle_x))}]
-  set y [expr {round($middle_y + $spread * ($y - $middle_y))}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-  dict set places $inst [list $x $y]
-}
 set unplaced 0
 foreach inst $new_insts {
   if {![dict exists $places $inst]} {
@@ -388,7 +334,7 @@ if {$unplaced} {
   error "ECO: $unplaced new cells connect to no placed cell"
 }
 
-# Legalize the new cells with every start cell locked
+# Lock every start cell
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -396,20 +342,62 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# The new cells get two more sites of padding on each side than the flow's, because at the
-# flow's padding the 4,686 new cells packed the decision unit's rows so densely that global
-# routing overflowed over 2,300 cells of its grid there.
+
+# Place the new cells by density from their neighbours' mean
+# The global placer moves only the new cells and counts the locked ones as obstacles, so the new
+# logic takes the free sites near its inputs and outputs up to the flow's placement density.
+# Placed at the mean alone, the 4,686 cells crowded about 30 x 30 um north of the decision unit
+# and global routing overflowed over 2,300 grid cells there, and spread to three times that
+# distance about its middle they made the wire 21% longer than release 1.1's.
+set placement_arguments [list -skip_initial_place -density $::env(PLACE_DENSITY)]
+append_env_var placement_arguments CELL_PAD_IN_SITES_GLOBAL_PLACEMENT -pad_left 1
+append_env_var placement_arguments CELL_PAD_IN_SITES_GLOBAL_PLACEMENT -pad_right 1
+
+# Take the fences off for the global placer
+# Their groups hold only locked flops, and the placer diverges (GPL-0304) on a region without a
+# movable cell. The legalizer keeps the new cells out of them once they are back.
+set fences {}
+foreach region [$block getRegions] {
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  set groups {}
+  foreach group [$region getGroups] {
+    lappend groups [list [$group getName] [$group getInsts]]
+    odb::dbGroup_destroy $group
+  }
+  lappend fences [list [$region getName] [$region getRegionType] $boxes $groups]
+  odb::dbRegion_destroy $region
+}
+log_cmd global_placement {*}$placement_arguments
+foreach fence $fences {
+  lassign $fence name type boxes groups
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  foreach entry $groups {
+    lassign $entry group_name insts
+    set group [odb::dbGroup_create $region $group_name]
+    foreach inst $insts {
+      $group addInst $inst
+    }
+  }
+}
+puts "ECO: [llength $fences] fences taken off for global placement and set again"
+
+# Legalize the new cells with every start cell locked
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -instances [lmap inst $new_insts {get_cells [$inst getName]}] \
-  -left [expr {$::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) + 2}] \
-  -right [expr {$::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) + 2}]
+set global_places [dict create]
+foreach inst $new_insts {
+  dict set global_places $inst [$inst getLocation]
+}
 log_cmd detailed_placement
 set displacement 0.0
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
-  lassign [dict get $places $inst] x0 y0
+  lassign [dict get $global_places $inst] x0 y0
   set displacement [expr {max($displacement, abs($x - $x0) + abs($y - $y0))}]
 }
 puts [format "ECO: %d new cells legalized, largest move %.1f um" [llength $new_insts] \
@@ -434,6 +422,7 @@ proc eco_distance {a b} {
   lassign [$b getLocation] bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
+# Find the nearest of some cells
 proc eco_nearest {inst candidates} {
   set best NULL
   set best_distance 0
@@ -446,18 +435,52 @@ proc eco_nearest {inst candidates} {
   }
   return $best
 }
+
+# Order candidates by distance from a cell
+proc eco_by_distance {inst candidates} {
+  set pairs [lmap other $candidates {list [eco_distance $inst $other] $other}]
+  return [lmap pair [lsort -integer -index 0 $pairs] {lindex $pair 1}]
+}
+
+# Join the nearest flop whose clock leaf and scan enable net take few new loads
+# Run e2 joined each new flop to its nearest flop's nets, and one scan enable leaf gained so
+# many loads that its slew reached 563 ps against the limit of 320 ps. Each leaf net now takes
+# at most two new flops.
+set leaf_limit 2
+set added_loads [dict create]
 set flop_branch [dict create]
 foreach inst $created_flops {
   set clock [[[$netlist findInst [$inst getName]] findITerm CLK] getNet]
   if {$clock eq "NULL" || ![dict exists $clock_members [$clock getName]]} {
     error "ECO: no start flop shares the clock of [$inst getName]"
   }
-  set nearest [eco_nearest $inst [dict get $clock_members [$clock getName]]]
-  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+  set chosen NULL
+  foreach other [eco_by_distance $inst [dict get $clock_members [$clock getName]]] {
+    set clock_net [[$other findITerm CLK] getNet]
+    set enable_net [[$other findITerm SE] getNet]
+    set free 1
+    foreach net [list $clock_net $enable_net] {
+      if {[dict exists $added_loads $net] && [dict get $added_loads $net] >= $leaf_limit} {
+        set free 0
+      }
+    }
+    if {$free} {
+      set chosen $other
+      break
+    }
+  }
+  if {$chosen eq "NULL"} {
+    error "ECO: no leaf of the clock of [$inst getName] takes another flop"
+  }
+  foreach pin {CLK SE} {
+    set net [[$chosen findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    dict incr added_loads $net
+  }
   dict set flop_branch $inst [$clock getName]
 }
-puts "ECO: [llength $created_flops] new flops clocked from their nearest neighbours' leaves"
+puts "ECO: [llength $created_flops] new flops clocked from their nearest neighbours' leaves,\
+  [dict size $added_loads] leaf nets with at most $leaf_limit new flops each"
 
 # Trace the scan chains from their inputs
 # A chain runs from scan_in through buffers and inverters to each flop's SI, and from the last
@@ -637,186 +660,11 @@ foreach inst $locked {
 }
 check_placement
 
-# Find the cells that are new, moved or of another master
-set added 0
-set resized {}
-set moved_cells {}
-set changed_cells [dict create]
-set new_flops {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_masters $name]} {
-    incr added
-    dict set changed_cells $name 1
-    if {[[$inst getMaster] isSequential]} {
-      lappend new_flops $name
-    }
-  } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $name
-    dict set changed_cells $name 1
-  } elseif {[dict get $start_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    lappend moved_cells $name
-    dict set changed_cells $name 1
-  }
-}
-if {[llength $moved_cells]} {
-  error "ECO: [llength $moved_cells] start cells moved, such as [lrange $moved_cells 0 4]"
-}
-
-# Take the cells beside the new ones in their rows
-# A new cell can cover the access point of a neighbour's pin whose old wire stays, and the router
-# then stops with DRT-1231, so the neighbours' nets are routed again with the changed ones.
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set changed_spans [dict create]
-dict for {name flag} $changed_cells {
-  set box [[$block findInst $name] getBBox]
-  dict lappend changed_spans [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set neighbour_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {![dict exists $changed_spans [$box yMin]] || [dict exists $changed_cells $name]
-      || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach span [dict get $changed_spans [$box yMin]] {
-    lassign $span x_min x_max
-    if {[$box xMax] > $x_min && [$box xMin] < $x_max} {
-      dict set neighbour_cells $name 1
-      break
-    }
-  }
-}
-
-# Remove the wires of every net whose pins changed or that reaches a changed or neighbouring cell
-set reroute {}
-set neighbour_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $start_connections $name] || [dict get $start_connections $name] ne [eco_pins $net]}]
-  if {!$changed && [$net getSigType] ni {CLOCK POWER GROUND}} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $neighbour_cells [[$iterm getInst] getName]]} {
-        set changed 1
-        incr neighbour_nets
-        break
-      }
-    }
-  }
-  if {$changed} {
-    lappend reroute $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-
-    # Tell the incremental router about a net that only lost its wires
-    if {$reroute_mode eq "changed" && [dict exists $start_connections $name]
-        && [dict get $start_connections $name] eq [eco_pins $net] && [$net getITermCount]} {
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
-puts "ECO: $added cells added, [llength $resized] resized, [llength $removed_cells] removed,\
-  [llength $reroute] nets to route, $neighbour_nets of them only for\
-  [dict size $neighbour_cells] neighbouring cells"
-
-# Route the changed nets
-# The detailed router keeps every wire that is left and routes the nets without wires along
-# their guides. Global routing may leave some overflow, which the detailed router resolves on
-# its own tracks.
-if {$reroute_mode eq "changed"} {
-  log_cmd global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-} else {
-  # Route every net again from new global routes, where asked
-  set all_nets 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend reroute $net
-    }
-  }
-  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-    -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-}
-set route_arguments {}
-append_env_var route_arguments dbProcessNode -db_process_node 1
-append_env_var route_arguments OR_SEED -or_seed 1
-append_env_var route_arguments OR_K -or_k 1
-append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_arguments -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
-
-# Route in detail, taking the wires of a pin's nets away after a pin access failure
-# DRT-1231 names a pin without an access point, which an old wire beside a new cell can cause.
-# Those wires go too, and the router runs again, at most five times.
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log [list log_cmd detailed_route {*}$route_arguments]} message]} {
-    break
-  }
-  set found [regexp {DRT-1231\]\s+Pin\s+(\S+)} "$route_log\n$message" -> pin_name]
-  if {!$found || $attempt == 5} {
-    error $message $::errorInfo
-  }
-  set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "ECO: DRT-1231 on $pin_name, whose cell is not found"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend reroute $net
-    }
-  }
-  puts "ECO: DRT-1231 on $pin_name, routing again without the wires of [$inst getName]'s nets"
-}
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  write_db $::env(ECO_OUTPUT)-failed.odb
-  error "ECO: detailed routing ended with $violations violations"
-}
-
-# Fill the rows again
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# List the start cells that the ECO removed, resized or clocked anew
-# The fill cells that gave way are found by comparing with the start design.
-set removed_fill {}
-dict for {name master} $start_masters {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    if {[lsearch -exact $removed_cells $name] < 0} {
-      lappend removed_fill $name
-    }
-  } elseif {$master ne [[$inst getMaster] getName] && [lsearch -exact $resized $name] < 0} {
-    lappend removed_fill $name
-  }
-}
-set file [open $::env(ECO_EXCEPT) w]
-foreach {group names} [list removed $removed_cells fill $removed_fill resized $resized flop $new_flops] {
-  foreach name [lsort $names] {
-    puts $file "$group\t$name"
-  }
+# Write the placed design and the old cones' cells
+set file [open $::env(ECO_REMOVED) w]
+foreach name [lsort $removed_cells] {
+  puts $file $name
 }
 close $file
-set nets_rerouted [llength [lsort -unique [lmap net $reroute {$net getName}]]]
-puts "ECO: except list of [llength $removed_cells] removed cells, [llength $removed_fill] fill\
-  cells, [llength $resized] resized cells and [llength $new_flops] new flops in $::env(ECO_EXCEPT)"
-puts "ECO: $nets_rerouted nets rerouted"
-
-log_cmd write_db $::env(ECO_OUTPUT)
-puts "ECO: done in [expr {[clock seconds] - $eco_start}] s"
+log_cmd write_db $::env(ECO_PLACED)
+puts "ECO: placed in [expr {[clock seconds] - $eco_start}] s"

@@ -146,7 +146,8 @@ The change request was reviewed before it was issued, and its fixes are part of 
 part in the ECO's design, with the requirements, the interface document, the RTL and the sign-off
 tool's notes on frozen designs and ECOs, before the patches and the ECO script were written
 (E6 to E14). The plan took every fix below. The ECO's own sign-off, which holds several of the
-covering checks, has not run yet, because run e1 did not finish routing the ECO (see the runs index).
+covering checks, has not run yet: run e1 did not finish routing the ECO, and run e2's routed ECO
+still misses hold on the new flops' scan inputs (see the runs index).
 
 .. list-table::
    :header-rows: 1

@@ -627,7 +627,7 @@ scan flops):
      - not inverted
 
 ECO 1 (release 1.2, not yet signed off) adds 90 core flops and 32 ring flops to the chains and
-balances the core chains again. In the ECO stage of run e1, chains 0, 1, 3, 5, 7, 9, 11 and 13
+balances the core chains again. In the ECO stage of runs e1 and e2, chains 0, 1, 3, 5, 7, 9, 11 and 13
 hold 796 flops (not inverted), chains 2, 4, 6, 8, 10, 12 and 14 hold 797 (inverted) and chain
 15 holds 1,108 (not inverted), 13,055 scan flops in all, so shift for 1,108 cycles of
 ``ring_clk`` on that release.

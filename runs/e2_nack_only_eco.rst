@@ -145,7 +145,68 @@ neighbouring nets, with the detailed router run again in a fresh session after D
 Routing the changed nets again
 ------------------------------
 
-The second attempt at routing only the changed and neighbouring nets (10,812 nets with the new
-leaf limit, global route 42 seconds without overflow, 120,924 um) runs each detailed routing
-attempt in a fresh session (see the specification, ECO 1, The ECO stage). Its result follows
-in this record when it ends.
+The second attempt routed only the changed and neighbouring nets, with at most two new flops on
+any clock or scan enable leaf. The patch stage put the new flops on 127 leaf nets. The global
+route of the 10,812 nets took 42 seconds, without overflow (120,924 um). The detailed router
+ran each attempt in a fresh session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - attempt 1
+     - attempt 2
+   * - 0
+     - 12,021
+     - 12,020
+   * - 1
+     - 981
+     - 960
+   * - 2
+     - stopped, DRT-1231 on ``configuration/core_config_out\[100\]$_SDFFE_PN0P_/D``
+     - 633
+   * - 3
+     - 
+     - 28
+   * - 4 to 6
+     - 
+     - 4, 4, 0
+
+Attempt 2 started from the global route with that flop's signal nets (one more net) also
+without wires and ended with 0 violations. The stage took 62 minutes in all, and 10,813 nets
+were routed again: 5,997 whose pins changed, 4,815 that reach one of the 4,295 start cells
+beside new cells, and the one added after DRT-1231. The fill stage's own line says 10,812,
+because it counts the list that the global route wrote, without the net added after DRT-1231.
+The fill stage kept 126,166 of release 1.1's fill cells and replaced the 4,401 that new cells
+had taken.
+
+Timing of the changed-nets result
+---------------------------------
+
+The flow's route ECO (``eco1-timing``) extracted the result and swapped flavours::
+
+    corner    setup WNS    setup TNS   hold WNS     hold TNS
+    slow          -18.1       -106.0      -15.6        -35.6
+    fast          203.0          0.0      -25.0       -240.6
+    Before the ECO: 20 slew and 0 capacitance misses
+    ...
+    slow            3.0          0.0      -11.3        -21.6
+    fast          208.1          0.0      -24.0       -194.2
+    After the first flavour swaps: 0 slew and 0 capacitance misses
+    Route ECO: misses remain, and no routing round is allowed (ROUTE_ECO_ROUNDS = 0)
+
+Setup and slew are met after 139 flavour swaps. Hold misses by up to 11.3 ps at SS and 24.0 ps
+at FF, which flavour swaps cannot mend. A session on the swapped database with its parasitics
+(``report_checks -path_delay min``) shows that every failing hold endpoint is the scan input of
+a new flop (worst ``decision/g_lane[0].combiner/result_present[4]``, SI, -24.0 ps at FF), fed
+straight from the QN of the chained flop ahead of it, with no hold buffer such as release 1.1's
+scan paths have. The ECO's database therefore misses hold, and no final
+stage, sign-off or own check ran on it in this run. The next fix puts a delay cell ahead of each new flop's scan
+input in the patch stage, placed and legalized with the other new cells.
+
+Not run
+-------
+
+On no ECO database did the final stage, the ECO's sign-off (timing, extraction, gate-level
+simulation, equivalence, crossings, frozen, DRC, LVS, IR drop, goals, record), the frozen table
+generation or the own checks run in this run.

@@ -275,3 +275,14 @@ leaves out the macros (4,307 um2).
      - router 4,982 after seven iterations, unfinished
      - 
      - `e1 <e1_nack_only_eco.rst>`_
+   * - e2
+     - 0bb84a4 and its successor, on p13's final database
+     - ECO 1 in four stages: new cells placed by the global placer, every net routed (0 violations, setup -54.7 ps and 154 slew misses on unchanged logic), then only the 10,813 changed nets routed (0 violations after a fresh-session restart on DRT-1231); after flavour swaps setup and slew met, hold -24.0 ps at FF on new flops' scan inputs
+     - 4,686 added, 2,073 removed
+     - +3.0 at SS after flavour swaps (route ECO stage, not sign-off)
+     - 
+     - -11.3 at SS, -24.0 at FF (route ECO stage)
+     - 0 (global route of the changed nets)
+     - router 0
+     - 
+     - `e2 <e2_nack_only_eco.rst>`_

@@ -54,18 +54,20 @@ Release 1.2 is not built yet, and release 1.1 stays the signed-off release. The 
 change and the ECO plan were reviewed before the work (doc/design_review.rst, E1 to E14). The
 patched RTL passes the ECO's bench, coverage and mutant checks (`signoff run
 signoff/sidelink_detector_eco1.toml --only lock,design,bench,mutants,coverage`: 5 passed), and
-its new checks fail on the frozen RTL. In run e1 (runs/e1_nack_only_eco.rst) the ECO stage
-copied the 4,564 cone cells and 122 new flops into the database, removed 2,073 old cone cells,
-moved no start cell, clocked the new flops from their neighbours' leaves, spliced them into
-their own domains' chains and balanced the core chains (796 and 797 flops, ring chain 1,108).
-Routing the change did not finish: the incremental global router did not end in three
-attempts, and routing every net again still had 4,982 violations after seven detailed routing
-iterations (release 1.1: 1) when the run was stopped, so no ECO database has been timed or
-signed off. signoff/pending lists the missed nets target, and the run record lists the next fixes. The
-ECO's frozen table (signoff/sidelink_detector_eco1.frozen.toml) is generated from the list that
-the ECO stage writes at its end. The committed copy was generated from an empty list, because
-no run has routed the ECO yet, so `make eco1-frozen` and the ECO's `frozen` check will fail
-until a routed ECO's list replaces it.
+its new checks fail on the frozen RTL. The ECO runs in stages with their own databases
+(`eco1-patch`, `eco1-grt`, `eco1-drt`, `eco1-fill`, `eco1-timing`, then the final stage). In
+run e2 (runs/e2_nack_only_eco.rst) the ECO copied 4,564 cone cells and 122 new flops into the
+database, removed 2,073 old cone cells, moved no start cell, placed the new cells with the
+global placer among the locked start cells and routed only the 10,813 changed and neighbouring
+nets again with 0 violations (the detailed router started once more after DRT-1231). After the
+flavour swaps setup (+3.0 ps at SS) and slew are met, but hold misses by 24.0 ps at FF on the
+scan inputs of new flops, so the final stage, the ECO's sign-off and the own checks have not run
+on an ECO database. Routing every net again instead converged too, but broke setup and slew on
+unchanged logic. signoff/pending keeps the nets target open until the ECO's goals check
+passes. The ECO's frozen table (signoff/sidelink_detector_eco1.frozen.toml) is generated from
+the list that the fill and timing stages write; the committed copy was generated from an empty
+list, so `make eco1-frozen` and the ECO's `frozen` check fail until a finished ECO's list
+replaces it.
 
 ## Targets and results
 
@@ -160,7 +162,7 @@ Icarus Verilog 13 or later (the scan and four-state simulations) and Python 3 wi
 | `make place` | the flow through detailed placement (build/flow); `cts`, `global_route`, `detail_route`, `route_eco`, `vt_recovery` and `final` go further |
 | `make scan-shift`, `four-state`, `vt-mix`, `utilization`, `clock-skew`, `clock-roots`, `power-sources` | the project's own checks on a database (`CHECK_RESULTS`); `clock-roots` fails when any register's or macro's clock pin has left the clock branch (port, gate or inverter output) that it had after placement |
 | `make signoff` | the whole flow to GDS, the whole sign-off and the own checks; `SIGNOFF_ARGS` passes an option such as `--record` or `--release` to the sign-off (one of them: the sign-off refuses both in one run, and a release run compares with the record, so record first) |
-| `make eco1-final`, `make signoff-eco1` | ECO 1 on the final database: the patched sources (`eco1-sources`), their synthesis (`eco1-synth`), the ECO stage (`eco1-patch`), the flavour-swap route ECO (`eco1-timing`) and the final stage, then the ECO's frozen table check, sign-off and own checks; `ECO_REROUTE` is `all` (every net routed again) or `changed` |
+| `make eco1-final`, `make signoff-eco1` | ECO 1 on the final database: the patched sources (`eco1-sources`), their synthesis (`eco1-synth`), the ECO stages (`eco1-patch`, `eco1-grt`, `eco1-drt`, `eco1-fill`), the flavour-swap route ECO (`eco1-timing`) and the final stage, then the ECO's frozen table check, sign-off and own checks; `ECO_REROUTE` is `changed` (the default: changed and neighbouring nets) or `all` (every net) |
 | `make floorplan-scan` | the floorplan and scan check on a final database (`FLOORPLAN_VARIANT` base or eco1) |
 | `make handoff` | the hand-off views from the final database in build/handoff: GDS, abstract LEF, Liberty and SPEF at SS and FF, netlists with and without supply pins, SDC |
 | `make handoff-readback` | builds the views if needed and reads each back once (OpenROAD for LEF, GDS and netlists, OpenSTA for the Liberty models in a small top); `HANDOFF_SOURCE` names another results folder, `HANDOFF_THREADS` the threads; writes `readback/figures.rst` |

@@ -556,9 +556,12 @@ between slots you must send one word with ``s_axis_re_tlast`` high before the ne
 
 A commit that is open when ``rst_n`` falls, or opened later, is applied after the reset, and
 ``STATUS[0]`` falls only then. The core applies it at once while it is idle, so a commit after a
-reset never waits for a slot. Because ``rst_n`` is asynchronous to ``ring_clk``, a commit counts
-as open when ``rst_n`` falls if a ``STATUS`` read whose header arrives at a ``ring_clk`` edge after
-``rst_n`` fell finds ``STATUS[0]`` high. A commit that closes at about the time ``rst_n`` falls
+reset never waits for a slot. The core may apply such a commit up to three times after the
+reset, all within 21 ``clk`` cycles of ``rst_n`` rising, each time with the same values and with
+``s_axis_re_tready`` low in that cycle. ``STATUS[0]`` falls after the last application.
+
+Because ``rst_n`` is asynchronous to ``ring_clk``, a commit counts as open when ``rst_n`` falls
+if a ``STATUS`` read whose header arrives at a ``ring_clk`` edge after ``rst_n`` fell finds ``STATUS[0]`` high. A commit that closes at about the time ``rst_n`` falls
 may therefore close without being applied again, and no such read then finds it open.
 
 A snapshot that is open when ``rst_n`` falls completes after the reset if the core had not yet

@@ -624,9 +624,23 @@ synchronizer. A core reset clears the core's copy and its answer, so the ring ke
 open while it sees the core in reset and raises the request again once the answer is low. It
 closes the commit one ring cycle after the answer falls, and only while the core's alive flag
 reads high, because the answer and the alive flag cross in separate synchronizers and can
-arrive a ring cycle apart. The status counters cross the other way under a snapshot handshake
-of the same kind. Every crossing is a two-flop synchronizer or data qualified by one, and every crossing
-path is bounded by ``set_max_delay`` of 1.0 ns with the clock latencies ignored.
+arrive a ring cycle apart.
+
+A commit that meets a short core reset can be applied more than once. The ring raises the
+request again whenever it sees the answer low with the core in reset, and an answer from
+before the reset, or to the first application after it, can fall while the ring still sees
+the core in reset. The first application after the reset comes at the earliest 2 cycles
+after the reset is released. Each further one needs the ring to drop the request and raise it
+again, at least two ring cycles (8 ns) after the previous raise. The alive flag rises 8 cycles
+after the release and the ring sees it within two ring cycles, so the ring raises the request
+for the last time at most 15 ns after the release. At most two raises fit between the first
+application and that time, so a commit is applied at most three times. The core's request
+synchronizer adds up to 3 cycles, so the last application comes within 18 cycles of the
+release, which is itself at most 3 cycles after ``rst_n`` rises. Every application copies the
+same registers, because they are locked while the commit is open.
+
+The status counters cross the other way under a snapshot handshake of the same kind. Every
+crossing is a two-flop synchronizer or data qualified by one, and every crossing path is bounded by ``set_max_delay`` of 1.0 ns with the clock latencies ignored.
 
 Modes and scan
 --------------

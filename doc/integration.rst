@@ -9,12 +9,9 @@ connect, time and test the block in the chip.
 
 Figures marked p15 come from the final database of run p15, which is release 1.2 and passes
 the sign-off, and those marked h15 from the hand-off views built from that database and read
-back (both in the runs index). Figures marked p13 and h13 are those of release 1.1 (run p13 and
-its hand-off views) and have not been taken again from release 1.2's database. For release 1.2,
-take the pin positions, the clock insertion delay and the port slack from the h15 record
-(runs/h15_handoff_views.rst). The read-back writes the tables that change
-with every layout (view sizes, pin positions, clock insertion delay and port slack) from the
-database that it reads, and the hand-off record of a run holds them in full (see Read-back).
+back (both in the runs index). The read-back writes the tables that change with every layout
+(view sizes, pin positions, clock insertion delay and port slack) from the database that it
+reads, and the hand-off record of a run holds them in full (see Read-back).
 
 Hand-off views
 --------------
@@ -66,7 +63,7 @@ Use the models as follows:
   SRAM macros by 10%, so apply the chip's derate to the model's arcs.
 - Time them with propagated clocks. With an ideal clock, OpenSTA takes the model's clock tree
   delay out of its setup, hold and output arcs, which moves every port's slack by the
-  insertion delay, 228 to 311 ps on ``clk`` at SS (h13).
+  insertion delay, 243 to 323 ps on ``clk`` at SS (h15).
 - Use their clock-to-output arcs for setup only. OpenSTA keeps only the latest output path in
   them, so a neighbour's hold check on a block output is optimistic by the spread between the
   earliest and the latest path (see Port budgets). Check hold at the neighbours with the
@@ -77,7 +74,7 @@ Use the models as follows:
 - The clock and data pins have no driving cell in the model, so its arcs start from an ideal
   edge at the pin. Your driver's delay into the pin's capacitance comes on top. The input
   setup arcs are single values, so they also miss the slower first stage behind a real
-  driver, and read up to 22.6 ps optimistic at SS (h13) behind a ``BUFx2_ASAP7_75t_R``.
+  driver, and read up to 22.1 ps optimistic at SS (h15) behind a ``BUFx2_ASAP7_75t_R``.
 
 Read-back
 ~~~~~~~~~
@@ -215,9 +212,9 @@ declaring them asynchronous. ``rst_n`` and ``ring_rst_n`` may be asserted at any
 released through a synchronizer inside the block, so you can drive them from any reset
 controller without synchronizing them first.
 
-The clock pins sit on the south edge, ``clk`` near its middle (x = 116.652 um in h13) and
-``ring_clk`` under the store field (x = 69.324 um in h13). They load your tree with 13.5 fF
-(``clk``) and 9.7 fF (``ring_clk``) at SS (h13, the timing models' pin capacitance). The
+The clock pins sit on the south edge, ``clk`` near its middle (x = 116.652 um in h15) and
+``ring_clk`` under the store field (x = 11.820 um in h15). They load your tree with 13.3 fF
+(``clk``) and 17.3 fF (``ring_clk``) at SS (h15, the timing models' pin capacitance). The
 block's insertion delay from an ideal edge at the pin, over every register:
 
 .. list-table::
@@ -232,45 +229,49 @@ block's insertion delay from an ideal edge at the pin, over every register:
      - Port reference (ps)
    * - SS
      - ``clk``
-     - 11,859
-     - 227.5
-     - 266.5
-     - 310.5
-     - 268.5
+     - 12,162
+     - 242.5
+     - 267.3
+     - 322.9
+     - 269.1
    * - SS
      - ``ring_clk``
-     - 1,078
-     - 126.0
-     - 132.9
-     - 142.4
-     - 132.9
+     - 1,112
+     - 134.7
+     - 161.3
+     - 184.9
+     - 161.4
    * - FF
      - ``clk``
-     - 11,859
-     - 159.5
-     - 180.9
-     - 217.9
-     - 180.8
+     - 12,162
+     - 161.5
+     - 181.8
+     - 231.8
+     - 181.6
    * - FF
      - ``ring_clk``
-     - 1,078
-     - 83.0
-     - 88.5
-     - 96.4
-     - 88.4
+     - 1,112
+     - 98.7
+     - 113.6
+     - 133.9
+     - 113.4
 
-These are h13 figures from the read-back, each register's latency taken midway between its early
+These are h15 figures from the read-back, each register's latency taken midway between its early
 and late arrival. The ten SRAM macros' clock pins are left out. The block's constraints drive
 every input, the clock pins included, with a ``BUFx2_ASAP7_75t_R``, and with that driver the
-port registers' mean at SS reads 322.3 ps on ``clk`` and 180.5 ps on ``ring_clk`` in
-sign-off's clock check (p13). A driver that weak spends tens of picoseconds on the pin's load,
+port registers' mean at SS reads 322.3 ps on ``clk`` and 232.7 ps on ``ring_clk`` in
+sign-off's clock check (p15). A driver that weak spends tens of picoseconds on the pin's load,
 so drive the clock pins strongly. The timing models carry the insertion delay as their
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (221 to 320 ps on a rising ``clk``
-at SS in h13).
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (236 to 332 ps on a rising ``clk``
+at SS in h15).
 
 The port reference is the register that the constraints time the ports from, the one nearest the
-mean at both corners: ``g_lane[0].lane/unload_quarter[0]$_DFF_P_`` on ``clk`` and
-``ring/registers/frozen_word[24][4]$_SDFFCE_PN0P_`` on ``ring_clk`` in h13. Balance your tree so that the
+mean at both corners: ``g_lane[0].lane/buffer[2][9]$_DFFE_PP_`` on ``clk`` and
+``ring/registers/sci_threshold_low[14]$_SDFFE_PN0P_`` on ``ring_clk`` in h15. These are the
+registers that the hand-off SDC names. The sign-off loads one corner at a time and takes the
+register nearest that corner's mean, so its reference at SS is another register of about the
+same latency (``configuration/core_config_out[685]`` and ``ring/registers/resource_prb[2][3]``
+in p15). Balance your tree so that the
 neighbours' registers on each port see their clock edge when the block's port reference does,
 which means that each clock must reach the block's pin about one port reference latency before
 it reaches those registers.
@@ -332,7 +333,7 @@ says how much of each budget holds.
 
 When you time the block through its model against the clock at its pin, add the port
 reference latency to every input delay and take it from every output delay, as the read-back
-does in its top. Its worst slack of each port group in h13, beside the block's own from
+does in its top. Its worst slack of each port group in h15, beside the block's own from
 the final database with the hand-off SPEF and SDC:
 
 .. list-table::
@@ -348,97 +349,97 @@ the final database with the hand-off SPEF and SDC:
    * - west
      - in
      - 69
-     - 256.6
-     - 306.6
-     - 20.0
-     - 46.5
+     - 279.3
+     - 331.9
+     - 19.6
+     - 46.4
    * - west
      - out
      - 1
-     - 126.9
-     - 127.7
-     - 123.7
-     - 224.4
+     - 163.1
+     - 162.6
+     - 115.2
+     - 186.0
    * - pass-through
      - in
      - 272
-     - 246.6
-     - 298.3
-     - 20.1
-     - 44.7
+     - 168.3
+     - 226.6
+     - 22.3
+     - 47.0
    * - pass-through
      - out
      - 272
-     - 222.4
-     - 200.5
-     - 57.1
-     - 78.0
+     - 267.1
+     - 237.2
+     - 69.5
+     - 92.4
    * - north
      - in
      - 1
-     - 14.3
-     - 73.3
-     - 42.7
-     - 72.0
+     - 16.4
+     - 77.1
+     - 27.9
+     - 54.4
    * - north
      - out
      - 67
-     - 64.8
-     - 39.3
-     - 100.0
-     - 123.7
+     - 130.8
+     - 101.2
+     - 67.6
+     - 91.9
    * - ring
      - in
      - 21
-     - 1,689.0
-     - 1,735.0
-     - 19.6
-     - 31.4
+     - 1,760.0
+     - 1,810.4
+     - 21.6
+     - 38.9
    * - ring
      - out
      - 17
-     - 1,951.8
-     - 1,930.2
-     - 61.0
-     - 82.9
+     - 1,917.0
+     - 1,895.6
+     - 80.4
+     - 110.0
    * - scan (``clk``)
      - in
      - 15
-     - 369.1
-     - 419.0
-     - 6.7
-     - 33.3
+     - 440.3
+     - 487.3
+     - 5.7
+     - 29.4
    * - scan (``clk``)
      - out
      - 15
-     - 346.4
-     - 320.8
-     - 49.0
-     - 68.8
+     - 405.8
+     - 375.4
+     - 50.5
+     - 73.4
    * - scan (``ring_clk``)
      - in
      - 1
-     - 2,507.1
-     - 2,540.6
-     - 23.2
-     - 34.5
+     - 2,459.0
+     - 2,493.6
+     - 43.9
+     - 60.7
    * - scan (``ring_clk``)
      - out
      - 1
-     - 2,453.5
-     - 2,429.0
-     - 94.2
-     - 115.9
+     - 2,402.0
+     - 2,378.2
+     - 116.1
+     - 141.3
 
-The block figures carry the constraints' 5% derate, and the model has none (h13). Against the
+The block figures carry the constraints' 5% derate, and the model has none (h15). Against the
 block without derates (the hand-off record's Port slack table, with SS hold and FF setup as
-well), the model reads input setup up to 22.6 ps better at SS (9.1 ps at FF), because its
+well), the model reads input setup up to 22.1 ps better at SS (9.3 ps at FF), because its
 setup arcs assume an ideal edge at the pin and miss the slower first stage behind a real
-driver. It reads output setup up to 43.2 ps worse at SS (19.9 ps at FF), so its clock-to-output
-arcs err on the safe side for setup, and output hold up to 145.8 ps better at SS (93.7 ps at
+driver. It reads output setup up to 43.4 ps worse at SS (19.9 ps at FF), so its clock-to-output
+arcs err on the safe side for setup, and output hold up to 167.8 ps better at SS (87.9 ps at
 FF), because it keeps the latest output path only. The tightest group for setup is the north
-input ``m_axis_sl_tready``, with 14.3 ps of slack at SS with the derate, and for hold the
-``clk`` scan inputs, with 6.7 ps at FF. Every port meets its budget in h13.
+input ``m_axis_sl_tready``, with 16.4 ps of slack at SS with the derate, and for hold the
+``clk`` scan inputs, with 5.7 ps at FF. Every port meets its budget in h15.
 
 The resets are left out of the comparison, because the block bounds them from the pin with the
 clock latency ignored, which a setup arc cannot state.
@@ -449,7 +450,7 @@ Timing exceptions
 The constraints (``constraints/sidelink_detector.sdc``) hold the exceptions below in the
 functional mode (``func``) and in scan shift (``shift``). Every other path of the block is
 timed as a single-cycle path of its clock, and the block has no multicycle path. The endpoint
-counts are those that the sign-off's timing check gives each exception on p13's final database
+counts are those that the sign-off's timing check gives each exception on p15's final database
 at SS. A bound's hold exception covers the same endpoints as the bound.
 
 .. list-table::
@@ -468,12 +469,12 @@ at SS. A bound's hold exception covers the same endpoints as the bound.
        so it needs a bound on the wire and no hold check.
    * - The same from ``ring_clk`` to ``clk``
      - both
-     - 937 / 937
+     - 969 / 969
      - The same, for the configuration that a commit copies into the core.
    * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``, with
        ``set_false_path -hold``
      - both
-     - 6 / 1,761
+     - 6 / 1,795
      - The resets are asserted at any time and released through the reset synchronizers, so
        the path to the synchronizers' clear pins gets a bound and no removal check. In shift
        the bound also covers the bypass into the reset trees, which ``test_mode`` selects.
@@ -497,11 +498,11 @@ that the reset trees reach through the bypass, and the three handshake outputs, 
 path takes precedence. The false path to the outputs covers nothing in ``func``, where the
 bypass is off, and is kept for ``shift``.
 
-The sign-off counts 11 exceptions (the seven path exceptions and the four constants) and 7,617
-excepted endpoints of 54,740 timed. The 7,617 are the sum of the counts above over both modes,
-with each bound and its hold exception counted apart (2,052 in ``func`` and 5,565 in
-``shift``). The 1,020 endpoints of the clock crossings equal in number the crossings that the
-sign-off's crossing check finds and accepts, 5 synchronizer inputs and 1,015 bits of qualified
+The sign-off counts 11 exceptions (the seven path exceptions and the four constants) and 7,813
+excepted endpoints of 56,088 timed. The 7,813 are the sum of the counts above over both modes,
+with each bound and its hold exception counted apart (2,116 in ``func`` and 5,697 in
+``shift``). The 1,052 endpoints of the clock crossings equal in number the crossings that the
+sign-off's crossing check finds and accepts, 5 synchronizer inputs and 1,047 bits of qualified
 data (specification, Clocks, resets and crossings).
 
 Hold margin
@@ -513,7 +514,7 @@ The worst hold slack inside the block is +3.3 ps at FF in both modes (p15), on t
 with the clock pins driven by a ``BUFx2_ASAP7_75t_R``, the 5% derate and 8 ps of hold
 uncertainty.
 
-Flat timing of the chip may lose at most those 3.2 ps on paths inside the block. It can read
+Flat timing of the chip may lose at most those 3.3 ps on paths inside the block. It can read
 hold inside a block a few picoseconds worse than the block's own analysis, from a slower clock
 edge at the pin, a different common-path credit or a harder derate. Drive ``clk`` with a
 strong buffer, apply the same derate and uncertainty inside the block, and time hold at FF with

@@ -5,7 +5,7 @@ CONFIG := signoff/sidelink_detector.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: all cases cases-check selftest unit bench mutants coverage regression early ci signoff clean \
-  power-sources
+  power-sources psfch-bound
 
 all: bench
 
@@ -38,6 +38,12 @@ coverage:
 regression:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/regression
+
+# PSFCH record time against the interface's bound, NUM_LANES 2 to 8
+PSFCH_BOUND_ARGS ?=
+
+psfch-bound:
+	bash scripts/psfch_bound.sh $(PSFCH_BOUND_ARGS)
 
 -include flow/flow.mk
 

@@ -312,15 +312,26 @@ Order on the port
 A record in progress is never interrupted. When a PSFCH record and an SCI record are both
 ready at a record boundary, the PSFCH record goes first. SCI records leave in decoding order.
 
-A slot's PSFCH record is ready at most 12 R ceil(P / L) + ((P - 1) mod L) + 44 cycles after the
-later of two events: the slot's word with ``s_axis_re_tlast`` is accepted, and the MAC takes the
-header beat of the previous PSFCH record. P is the number of PRBs, R the number of antennas (1
-or 2) and L is ``NUM_LANES``, so with 40 PRBs, two antennas and the block's two lanes the bound
-is 525 cycles. No SCI record that starts after that cycle goes ahead of the PSFCH record. The
-bound holds for ``NUM_LANES`` up to 4. It counts from the slot's last word, not from the start of
-the PSFCH work, because words of the slot that arrive after the PSFCH regions are complete are
-written into the store ahead of the lanes' reads, which delays the lanes. The PSCCH energy
-pass does not delay them, because it yields every bank to the lanes.
+A slot's PSFCH record is ready at most B cycles after the later of two events: the slot's word
+with ``s_axis_re_tlast`` is accepted, and the MAC takes the header beat of the previous PSFCH
+record. No SCI record that starts after that cycle goes ahead of the PSFCH record. With P the
+number of PRBs, R the number of antennas (1 or 2) and L the lane count ``NUM_LANES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_LANES``
+     - B (cycles)
+   * - 2
+     - 12 R ceil(P / L) + ((P - 1) mod L) + 44
+   * - 3 to 8
+     - 16 R ceil(P / L) + 4 ((P - 1) mod L) + 44
+
+With 40 PRBs, two antennas and the block's two lanes, B is 525 cycles. B counts from the slot's
+last word, not from the start of the PSFCH work, because words of the slot that arrive after the
+PSFCH regions are complete are written into the store ahead of the lanes' reads, which delays
+the lanes. The PSCCH energy pass does not delay them, because it yields every bank to the
+lanes. The specification derives B (PSFCH record time).
 
 A PSFCH record of slot n+1 may leave before the SCI records of slot n that are still being
 decoded. Every beat holds ``m_axis_sl_tdata``, ``m_axis_sl_tuser`` and ``m_axis_sl_tlast``

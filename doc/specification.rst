@@ -399,6 +399,41 @@ the MAC's 9,000. Slot latency counts from the cycle in which the slot's word wit
 ``m_axis_sl_tready`` held high. The testbench measures 7,462 cycles at A = 64, with the last slot sending its PSFCH words first, and 8,231 at A = 140. The supported payload range is A = 16 to 140, which includes shortened
 candidates (K/E above 7/16 from A = 134).
 
+PSFCH record time
+~~~~~~~~~~~~~~~~~
+
+The decision unit hands PRB p to lane p mod L in order, one PRB a cycle, and a lane takes its
+next PRB only once it has fetched every word of its last one. The PSFCH work therefore runs
+in ceil(P / L) rounds, and the record waits for the lane of the last PRB, which starts
+(P - 1) mod L cycles into its round. A lane consumes two words in every four-cycle slot, so a
+PRB-antenna takes 12 cycles. The rest of the bound B of the interface (Order on the port),
+44 cycles, covers the latency from the slot's last word to the first fetch and from the last
+energy to the record with 5 cycles to spare. With one PRB the record is ready 51 cycles after
+the slot's last word with one antenna and 63 with two, at every lane count (run b1).
+
+The store's four banks give one word each a cycle, and a lane reads the words of a PRB from
+consecutive banks. Two lanes whose places in the round and whose four-cycle counts line up
+want the same bank in the same cycle, and the store grants the lower lane. A lane that
+reaches its consume slot with fewer than two words skips the whole slot, and the dispatcher,
+which works in order, waits for it. With five lanes or more, lanes j and j + 4 of a round
+always want the same bank in the same cycle. With fewer lanes a conflict needs lanes at
+different phases. A lane's clock gate freezes its count at 2 when the lane goes idle, and a
+lane that has not worked since the core reset holds it at 0, so a core reset followed by a slot
+with fewer PRBs than lanes leaves the lanes at different phases. With two lanes no such loss
+was seen in the simulation below. From three lanes on, B therefore allows one lost consume slot
+for every PRB-antenna (16 R cycles a round) and for every place down the round (4 cycles each).
+These two coefficients are fitted to simulation and rounded to the consume slot, not derived.
+The least margin is 8 cycles, at eight lanes, two antennas and 40 PRBs (run b1), and the
+margin shrinks as P grows there, so B is not shown beyond 40 PRBs.
+
+``make psfch-bound`` measures B. It builds the block with every lane count from 2 to 8 and
+plays every P from 1 to 40 with one and two antennas and with 0 and 5 subchannels: PSFCH words
+last, short regions, PSFCH words first followed by other words, words aimed at the bank that a
+lane wants next, random interleavings, the MAC holding the previous record's header, and slots
+after a core reset with some lanes primed, from the lanes' natural phases and from every phase
+pattern that a core reset and a short slot can leave. It fails if any record comes later than
+B, and ``PSFCH_BOUND_ARGS=+tighten=N`` takes N cycles off B.
+
 List decoder
 ~~~~~~~~~~~~
 

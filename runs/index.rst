@@ -319,3 +319,14 @@ leaves out the macros (4,307 um2).
      - 
      - 
      - `h15 <h15_handoff_views.rst>`_
+   * - b1
+     - 84b3385
+     - ``make psfch-bound JOBS=3``: PSFCH record time in RTL simulation for ``NUM_LANES`` 2 to 8, every record within the interface's bound
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `b1 <b1_psfch_bound.rst>`_

@@ -119,9 +119,15 @@ Known weaknesses:
   which the interface does not allow.
 - The test cases program a frozen set of their own construction, not the reliability sequence
   of TS 38.212, section 5.3.1.2. Any set of K unfrozen positions is accepted.
-- The PSFCH record bound of the interface (Order on the port) is derived from the RTL and met in
-  simulation for one to four lanes; the case in which the bound starts from the MAC taking the
-  previous record's header was derived only.
+- The PSFCH record bound of the interface (Order on the port) rests on `make psfch-bound`
+  (run b1), a search with chosen and random stimulus, not a proof. From three lanes on its
+  coefficients are fitted to that search, and at eight lanes, two antennas and 40 PRBs it holds
+  by 8 cycles. No candidate is decoded in those runs, so the de-rate-matcher never reads the
+  store during them.
+- A commit open at a short core reset can be applied up to three times after it (interface,
+  Core reset). That figure is derived in the specification (Clocks, resets and crossings); the
+  testbench's commit sweep checks that the commit is applied and closes, but does not count the
+  applications.
 - The kit gives the SRAM macros a typical timing view only, so every path at a macro and the
   power and drop figures are estimates (doc/integration.rst, Estimates).
 
@@ -176,6 +182,7 @@ Icarus Verilog 13 or later (the scan and four-state simulations) and Python 3 wi
 | `make scan-shift`, `four-state`, `vt-mix`, `utilization`, `clock-skew`, `clock-roots`, `power-sources` | the project's own checks on a database (`CHECK_RESULTS`); `clock-roots` fails when any register's or macro's clock pin has left the clock branch (port, gate or inverter output) that it had after placement |
 | `make signoff` | the whole flow to GDS, the whole sign-off and the own checks; `SIGNOFF_ARGS` passes an option such as `--record` or `--release` to the sign-off (one of them: the sign-off refuses both in one run, and a release run compares with the record, so record first) |
 | `make floorplan-scan` | the floorplan and scan check on the final database |
+| `make psfch-bound` | the PSFCH record time against the interface's bound for `NUM_LANES` 2 to 8 in RTL simulation (`JOBS`, default 8; 11 minutes at `JOBS=3`); `PSFCH_BOUND_ARGS=+tighten=N` takes N cycles off the bound |
 | `make handoff` | the hand-off views from the final database in build/handoff: GDS, abstract LEF, Liberty and SPEF at SS and FF, netlists with and without supply pins, SDC |
 | `make handoff-readback` | builds the views if needed and reads each back once (OpenROAD for LEF, GDS and netlists, OpenSTA for the Liberty models in a small top); `HANDOFF_SOURCE` names another results folder, `HANDOFF_THREADS` the threads; writes `readback/figures.rst` |
 

@@ -331,7 +331,7 @@ With 40 PRBs, two antennas and the block's two lanes, B is 525 cycles. B counts 
 last word, not from the start of the PSFCH work, because words of the slot that arrive after the
 PSFCH regions are complete are written into the store ahead of the lanes' reads, which delays
 the lanes. The PSCCH energy pass does not delay them, because it yields every bank to the
-lanes. The specification derives B (PSFCH record time).
+lanes. The specification explains B and how it is measured (PSFCH record time).
 
 A PSFCH record of slot n+1 may leave before the SCI records of slot n that are still being
 decoded. Every beat holds ``m_axis_sl_tdata``, ``m_axis_sl_tuser`` and ``m_axis_sl_tlast``

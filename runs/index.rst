@@ -319,6 +319,17 @@ leaves out the macros (4,307 um2).
      - 
      - 
      - `h15 <h15_handoff_views.rst>`_
+   * - p16
+     - 5cbb905, empty build folder (release 1.2); release sign-off at bac265b
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder (192 min), SIGNOFF PASS, record equal to p15's; then ``make signoff SIGNOFF_ARGS=--release`` on the same build (no stage rerun), SIGNOFF PASS (29 passed, record 18 of 18)
+     - 97,357 synthesized, 99,357 final
+     - -4.4 (placed), -11.6 (routed), +4.1 (ECO swaps); sign-off +4.4
+     - 0
+     - +3.3 at FF in sign-off
+     - none
+     - router 0; sign-off drc, lvs and routing pass
+     - 13,712 (sign-off)
+     - `p16 <p16_release.rst>`_
    * - b1
      - 84b3385
      - ``make psfch-bound JOBS=3``: PSFCH record time in RTL simulation for ``NUM_LANES`` 2 to 8, every record within the interface's bound

@@ -46,6 +46,12 @@ runs/signoff.csv:
 Every own check passed on the same database, and the hand-off views were built from it
 and read back (run h15, runs/h15_handoff_views.rst).
 
+Run p16 then rebuilt release 1.2 from a clean clone and an empty build folder in one command,
+`make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` (192 minutes, SIGNOFF PASS, 28 passed),
+and the same build passed `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=12` at commit
+bac265b (25 minutes, 29 passed, record 18 of 18). Its record and every sign-off figure but the
+simulation time equal p15's (runs/p16_release.rst).
+
 The NACK-only change was first made as a functional ECO on release 1.1's final database (runs
 e1 and e2). Release 1.2 does not use it. Its scripts and patches stay in `eco/`, outside the
 build and CI, and run at commit 7b4e051 (eco/README.md).
@@ -61,7 +67,7 @@ slew limit at SS.
 ## Targets and results
 
 Figures name the run that gave them (runs/index.rst) or the check. p15 is the release run of
-release 1.2.
+release 1.2, and p16, its rebuild from an empty build folder, gave the same figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -102,9 +108,6 @@ Known weaknesses:
 - Hold at FF is +3.3 ps inside the block (p15). Flat timing at a top can read hold inside a block a
   few picoseconds worse than the block's own analysis, so doc/integration.rst states what the
   chip's timing must keep of it.
-- Release 1.2 was not built in one command from an empty build folder. Run p15 reran the
-  stages from the clock sink stage on in p14's build folder, whose earlier stages have the same
-  input hashes at the release commit. A clean rebuild (`make signoff`) has not been run at it.
 - `make signoff` takes one of `--release` and `--record`, since the sign-off refuses both in one
   run. Record first, then release.
 - Candidate throughput misses "about 1,400 cycles" above A = 100 (1,521 at A = 140), while

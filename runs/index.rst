@@ -341,3 +341,14 @@ leaves out the macros (4,307 um2).
      - 
      - 
      - `b1 <b1_psfch_bound.rst>`_
+   * - h16
+     - bac265b on p16's final database
+     - hand-off views of the rebuilt release 1.2 and their read-back (65 of 65 checks), figures equal to h15's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `h16 <h16_handoff_views.rst>`_

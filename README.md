@@ -50,7 +50,8 @@ Run p16 then rebuilt release 1.2 from a clean clone and an empty build folder in
 `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` (192 minutes, SIGNOFF PASS, 28 passed),
 and the same build passed `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=12` at commit
 bac265b (25 minutes, 29 passed, record 18 of 18). Its record and every sign-off figure but the
-simulation time equal p15's (runs/p16_release.rst).
+simulation time equal p15's (runs/p16_release.rst), and so do the figures of its hand-off
+views and their read-back (run h16, 65 of 65 checks).
 
 The NACK-only change was first made as a functional ECO on release 1.1's final database (runs
 e1 and e2). Release 1.2 does not use it. Its scripts and patches stay in `eco/`, outside the

@@ -139,7 +139,7 @@ CI runs the regression beside the flow, and its global placement leaves out the 
 and routability passes (the checks that it feeds do not depend on them). `make ci` prints each
 step's time. A clean clone with an empty HOME passed `.ci/run` in 494 s at commit 27279b2 on an
 idle machine, in 738 s at c432a9f beside the release run's detailed routing, and in 732 s at
-98e1744 beside run p14's detailed routing, and in 586 s at 8a14749 on an idle machine.
+98e1744 beside run p14's detailed routing, in 586 s at 8a14749 on an idle machine, and in 518 s at 15ed674 on an idle machine.
 
 The stages after detailed routing are the clock sink stage (`flow/scripts/clock_sinks.tcl`),
 which moves a clock sink more than 50 um from its leaf buffer to a nearer leaf of the same tree
